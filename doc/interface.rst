@@ -1,0 +1,746 @@
+Interface specification
+=======================
+
+The block ``pim_channel`` is the processing-in-memory unit of one LPDDR5X
+channel. It receives mode-register writes and column step strobes from the
+channel's command decoder, keeps a 32-entry program, and replays it so that
+each strobe becomes one column step in all eight ``pim_bank_pair``
+partitions at once. Each partition multiplies the 32 bytes of a DRAM column
+with 32 bytes of an operand row and accumulates the products. Results leave
+on the bank write-back ports or on the global data bus.
+
+This page is what verification works from. Every cycle number here is a
+rising edge of ``clk`` unless it names ``ring_clk``.
+
+Cycle numbering
+---------------
+
+A request is *on the port* in cycle ``t`` when it is stable across the
+rising edge that ends cycle ``t``. The port registers capture it at that edge
+and hold it in cycle ``t+1``. Unless stated otherwise, every rule below is
+decided with the state as it stands in cycle ``t+1``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``
+     - in
+     - Core clock, 1,066 MHz (0.938 ns)
+   * - ``ring_clk``
+     - in
+     - Register-ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously
+   * - ``ring_rst_n``
+     - in
+     - Ring reset, active low, asserted asynchronously
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` passes a two-flop synchronizer with asynchronous clear, then one
+register at the top, then one register in each partition and one more at the
+top, so the top and all eight partitions leave reset on the same edge. All
+core logic behind it has a synchronous reset.
+
+Let cycle 0 be the cycle that ends with the first ``clk`` edge at which
+``rst_n`` is sampled high. Requests on the command port and the global data
+bus are ignored up to and including cycle 3. A request on the port in cycle
+4 is the first that is accepted.
+
+``rst_n`` must stay low for at least 48 ``clk`` cycles (45 ns). This covers
+four ``ring_clk`` periods, which the ring stop needs to see the core reset
+and to clear its own half of a transfer (see *Register ring*), and the four
+register stages of the core's reset path.
+
+A core reset alone returns every core register to the value listed in
+*Register map*, clears every pipeline, accumulator, holding row and port
+register, and leaves the ring stop working. It does not clear the
+instruction buffer or the operand buffer, whose contents are undefined until
+written. Ring requests during a core reset are refused (see *Register
+ring*).
+
+Ring reset
+~~~~~~~~~~
+
+``ring_rst_n`` passes a two-flop synchronizer in the ``ring_clk`` domain.
+Let ring cycle 0 be the ring cycle that ends with the first ``ring_clk``
+edge at which ``ring_rst_n`` is sampled high. A frame on ``ring_in_*`` in
+ring cycle 1 or earlier is ignored, and a frame in ring cycle 2 is the
+first that is taken.
+
+``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles (40 ns).
+
+A ring reset alone clears the ring stop, abandons a transfer in progress
+without a response, and leaves the core running with its configuration and
+any run in progress.
+
+Both resets may be asserted and released in any order. The minimum lengths
+above hold whether they are asserted alone or together.
+
+Ports
+-----
+
+``pim_channel``
+~~~~~~~~~~~~~~~
+
+All inputs except the clocks and resets are sampled by ``clk`` unless the
+table names ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``cmd_mrw_valid``
+     - 1
+     - in
+     - Mode-register write
+   * - ``cmd_mrw_addr``
+     - 7
+     - in
+     - Mode-register address
+   * - ``cmd_mrw_data``
+     - 8
+     - in
+     - Mode-register operand
+   * - ``cmd_step``
+     - 1
+     - in
+     - Column step strobe
+   * - ``cmd_rd_valid``
+     - 1
+     - in
+     - Readout request
+   * - ``cmd_rd_part``
+     - 3
+     - in
+     - Partition to read (0 to 7)
+   * - ``cmd_rd_acc``
+     - 1
+     - in
+     - 0 reads the write-back holding row, 1 an accumulator slice
+   * - ``cmd_rd_slice``
+     - 2
+     - in
+     - Accumulator slice (accumulators 8s to 8s+7), when ``cmd_rd_acc`` is 1
+   * - ``gdb_wr_valid``
+     - 1
+     - in
+     - Operand write from the global data bus
+   * - ``gdb_wr_data``
+     - 256
+     - in
+     - Global data bus write data
+   * - ``gdb_wr_part``
+     - 3
+     - in
+     - Partition written
+   * - ``gdb_wr_row``
+     - 6
+     - in
+     - Operand row written (0 to 63)
+   * - ``gdb_wr_chop``
+     - 1
+     - in
+     - 1 for a 128-bit chopped write, 0 for a full 256-bit write
+   * - ``gdb_wr_bus_half``
+     - 1
+     - in
+     - Chopped write: the bus half that carries the data (0 is bits 127:0)
+   * - ``gdb_wr_row_half``
+     - 1
+     - in
+     - Chopped write: the row half written (0 is bytes 0 to 15)
+   * - ``gdb_rd_valid``
+     - 1
+     - out
+     - Readout data valid
+   * - ``gdb_rd_data``
+     - 256
+     - out
+     - Readout data, zero when ``gdb_rd_valid`` is 0
+   * - ``bank_rd_data``
+     - 2048
+     - in
+     - Bank read ports; pair p on bits 256p+255 to 256p
+   * - ``bank_wb_data``
+     - 2048
+     - out
+     - Bank write-back ports; pair p on bits 256p+255 to 256p
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - Ring frame present (``ring_clk``)
+   * - ``ring_in_resp``
+     - 1
+     - in
+     - 0 for a request, 1 for a response
+   * - ``ring_in_hop``
+     - 4
+     - in
+     - Stops still to pass before the target
+   * - ``ring_in_write``
+     - 1
+     - in
+     - 1 for a write request
+   * - ``ring_in_refused``
+     - 1
+     - in
+     - Response refused
+   * - ``ring_in_addr``
+     - 7
+     - in
+     - Register address
+   * - ``ring_in_data``
+     - 8
+     - in
+     - Write data, or read data of a response
+   * - ``ring_out_*``
+     - as ``ring_in_*``
+     - out
+     - The same seven fields leaving the stop (``ring_clk``)
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - 11
+     - in
+     - Scan chain inputs
+   * - ``scan_out``
+     - 11
+     - out
+     - Scan chain outputs
+
+Byte ``i`` of a 256-bit row, column or bus word is bits ``8i+7`` to ``8i``.
+
+Scan chains at the top: chains 0 to 3 run through partitions 0, 1, 2 and 3
+in that order, chains 4 to 7 through partitions 4 to 7, chains 8 and 9 hold
+the top's ``clk`` registers, and chain 10 holds its ``ring_clk`` registers.
+In the RTL the partitions' chains are joined in that order and the top's
+own scan outputs are tied low, because the top's chains are stitched in the
+layout.
+
+``pim_bank_pair``
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - Core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - Synchronous reset from the top's reset pipeline, active low
+   * - ``rd_data``
+     - 256
+     - in
+     - Bank read port (south edge)
+   * - ``wb_data``
+     - 256
+     - out
+     - Bank write-back port (south edge)
+   * - ``bc_op_valid``
+     - 1
+     - in
+     - A micro-op is present
+   * - ``bc_op``
+     - 2
+     - in
+     - Micro-op code, as the instruction's ``op`` field
+   * - ``bc_close``
+     - 1
+     - in
+     - Close flag of the micro-op
+   * - ``bc_close_prev``
+     - 1
+     - in
+     - A MUL micro-op closes the sum that is open before it
+   * - ``bc_row``
+     - 6
+     - in
+     - Operand row of a MAC or MUL, or the row of a half-row write
+   * - ``bc_wr_valid``
+     - 1
+     - in
+     - A half-row write is present
+   * - ``bc_wr_half``
+     - 1
+     - in
+     - Row half of the write (0 is bytes 0 to 15)
+   * - ``bc_wr_data``
+     - 128
+     - in
+     - Half-row write data, byte 0 first
+   * - ``bc_ro_acc``
+     - 1
+     - in
+     - Readout source, as ``cmd_rd_acc``
+   * - ``bc_ro_slice``
+     - 2
+     - in
+     - Readout slice, as ``cmd_rd_slice``
+   * - ``bc_shift``
+     - 5
+     - in
+     - Requantizer shift, from the ``SHIFT`` register
+   * - ``sel_wr``
+     - 1
+     - in
+     - This partition takes the half-row write
+   * - ``sel_ro``
+     - 1
+     - in
+     - This partition answers the readout
+   * - ``ro_data``
+     - 256
+     - out
+     - Readout register, zero when not selected
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift enable
+   * - ``scan_in``
+     - 4
+     - in
+     - Scan chain inputs
+   * - ``scan_out``
+     - 4
+     - out
+     - Scan chain outputs (tied low in the RTL)
+
+The ``bc_`` and ``sel_`` inputs are taken into the partition's input
+register at the edge that ends the cycle in which they are presented. The
+top drives all eight partitions with the same ``bc_`` values in the same
+cycle. For a micro-op or request presented in cycle ``k`` (cycle ``t+3``
+of *Timing of a step*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - What happens in the partition
+   * - ``k+1``
+     - Input register; row address at the macros; a half-row write is stored at the edge that ends this cycle
+   * - ``k+2``
+     - ``MAC``, ``MUL``: column on ``rd_data``. ``WB``: holding row of cycle ``k+1`` on ``wb_data``. Readout: ``ro_data`` holds the row selected in cycle ``k+1``
+   * - ``k+5``
+     - Closing ``MUL``: holding row loaded at the edge that ends this cycle
+   * - ``k+6``
+     - Accumulators hold the new sum. Close flag: holding row loaded at the edge that ends this cycle
+
+``ro_data`` is zero in every cycle that does not follow a cycle with
+``sel_ro`` in the input register. ``wb_data`` keeps its value between
+``WB`` micro-ops.
+
+Register map
+------------
+
+Mode-register writes and ring accesses share one map of 7-bit addresses and
+8-bit data. The mode-register port can only write. Addresses not listed read
+as zero, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CTRL``
+     - W, R
+     - 0x00
+     - Write: bit 0 ``START``, bit 1 ``ABORT``. Read: bit 0 ``RUN_ACTIVE``.
+   * - 0x01
+     - ``ERR``
+     - R, W1C
+     - 0x00
+     - Sticky error bits, see *Errors*
+   * - 0x02
+     - ``PROG_LAST``
+     - RW
+     - 0x00
+     - Bits 4:0, index of the program's last instruction
+   * - 0x03
+     - ``SHIFT``
+     - RW
+     - 0x00
+     - Bits 4:0, requantizer right shift
+   * - 0x04
+     - ``LOOP0_START``
+     - RW
+     - 0x00
+     - Bits 4:0, first instruction of loop 0 (innermost)
+   * - 0x05
+     - ``LOOP0_COUNT``
+     - RW
+     - 0x00
+     - Bits 7:0, extra passes of loop 0
+   * - 0x06
+     - ``LOOP1_START``
+     - RW
+     - 0x00
+     - As loop 0
+   * - 0x07
+     - ``LOOP1_COUNT``
+     - RW
+     - 0x00
+     - As loop 0
+   * - 0x08
+     - ``LOOP2_START``
+     - RW
+     - 0x00
+     - As loop 0 (outermost)
+   * - 0x09
+     - ``LOOP2_COUNT``
+     - RW
+     - 0x00
+     - As loop 0
+   * - 0x0A
+     - ``INSTR_PTR``
+     - RW
+     - 0x00
+     - Bits 4:0, buffer entry that the next packed instruction goes to
+   * - 0x0B
+     - ``INSTR_BYTE``
+     - W
+     - 
+     - One byte of an instruction, least significant byte first
+
+Unused bits of a register read as zero. A write to ``INSTR_PTR`` also
+clears the packer's byte count. Each write to ``INSTR_BYTE`` shifts one
+byte into the packer. The fourth write stores the instruction in entry
+``INSTR_PTR``, increments ``INSTR_PTR`` (31 wraps to 0) and clears the
+byte count.
+
+``START`` and ``ABORT`` read as zero and act only when written as one. A
+write with both bits set acts as ``ABORT`` alone.
+
+Program writes during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``PROG_LAST``, ``SHIFT``, ``LOOPn_*``, ``INSTR_PTR`` or
+``INSTR_BYTE`` while the run state is not ``IDLE`` is dropped and sets
+``ERR.PROG_DROP``, because the program must not change while it is
+replayed. Writes to ``ERR`` and ``CTRL`` are always taken.
+
+Two writers on one register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A mode-register write and a ring write that reach the core registers in the
+same cycle both take effect if they address different registers. If they
+address the same register, the mode-register write is taken and the ring
+write is dropped; the ring still receives a normal response.
+
+Instruction set
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``op``
+     - 0 ``NOP``, 1 ``MAC``, 2 ``MUL``, 3 ``WB``
+   * - 2
+     - ``close``
+     - ``MAC`` or ``MUL``: the sum closes after this step's product
+   * - 8:3
+     - ``row``
+     - ``MAC`` or ``MUL``: operand row
+   * - 9
+     - ``end0``
+     - This instruction ends the body of loop 0
+   * - 10
+     - ``end1``
+     - Ends the body of loop 1
+   * - 11
+     - ``end2``
+     - Ends the body of loop 2
+   * - 31:12
+     - reserved
+     - Written as zero and ignored; the buffer does not store them
+
+``MAC`` adds, in every lane ``i`` (0 to 31), the signed product of column
+byte ``i`` and operand byte ``i`` to accumulator ``i``. ``MUL`` loads the
+product into the accumulator, which starts a new sum. Both read the column
+from the bank read port and the operand row ``row`` from the operand
+buffer. Accumulators are 32 bits and wrap. ``WB`` drives the write-back
+holding row on the bank write-back port. ``NOP`` takes its step and does
+nothing. ``close`` and ``row`` are ignored on ``WB`` and ``NOP``.
+
+Sums, requantizing and the holding row
+--------------------------------------
+
+A sum is *open* from the first ``MAC`` or ``MUL`` after a close. It closes
+in either of two ways:
+
+- at a step whose ``close`` flag is set, after that step's product has been
+  added, or
+- at a ``MUL`` step while a sum is open; the ``MUL`` itself then starts the
+  next sum.
+
+At a close every accumulator is requantized: it is shifted right
+arithmetically by ``SHIFT``, rounded half up (the last bit shifted out is
+added), and saturated to the range -128 to 127. With ``SHIFT`` = 0 there is
+no rounding. The 32 results form the 256-bit write-back holding row, byte
+``i`` from accumulator ``i``. The holding row keeps its value until the
+next close.
+
+The holding row is loaded at these edges, where ``t`` is the cycle of the
+closing step's strobe on ``cmd_step``:
+
+- close flag: at the edge that ends cycle ``t+9``,
+- closing ``MUL``: at the edge that ends cycle ``t+8``.
+
+Run state
+---------
+
+The sequencer is in one of three states: ``IDLE``, ``ISSUING`` and
+``DRAINING``. ``CTRL.RUN_ACTIVE`` reads 1 in ``ISSUING`` and ``DRAINING``.
+
+Start
+~~~~~
+
+A write of ``CTRL.START`` in cycle ``t0`` starts a run if the state is
+``IDLE`` and no global data bus write was accepted in cycles ``t0-3`` to
+``t0``. The state is ``ISSUING`` from cycle ``t0+2``, with the program
+counter at 0 and each loop counter loaded from its ``LOOPn_COUNT``.
+
+A start in ``IDLE`` within that window is refused: the state stays
+``IDLE`` and ``ERR.START_EARLY`` is set, because the operand write could
+still be in the broadcast pipeline when the first micro-op reaches the
+operand buffer. A start in ``ISSUING`` or ``DRAINING`` is ignored without
+an error. Start writes from the ring count from the cycle in which the core
+takes the ring write, as if it were a mode-register write one cycle earlier.
+
+Steps
+~~~~~
+
+A strobe on ``cmd_step`` in cycle ``t`` is a step. If the state in cycle
+``t+1`` is ``ISSUING``, the instruction at the program counter is issued in
+cycle ``t+1``. Every strobe in ``ISSUING`` issues exactly one instruction,
+so the strobes may come in every cycle with no bubble, also at a loop end.
+
+After the instruction at program counter ``pc`` issues, the next program
+counter is found as follows, innermost loop first:
+
+1. If ``end0`` is set: if loop counter 0 is not zero, it is decremented and
+   the next pc is ``LOOP0_START``; otherwise loop counter 0 is reloaded from
+   ``LOOP0_COUNT`` and the search goes on.
+2. The same for ``end1`` with loop 1, then ``end2`` with loop 2.
+3. If no loop jumped and ``pc`` equals ``PROG_LAST``, the program is
+   finished. Otherwise the next pc is ``pc+1``, and 31 wraps to 0.
+
+A loop whose count is ``N`` therefore runs its body ``N+1`` times. A count
+of 0 runs it once, and the maximum of 255 runs it 256 times.
+
+A strobe while the state is ``IDLE`` sets ``ERR.STEP_IDLE``. A strobe while
+the state is ``DRAINING`` sets ``ERR.STEP_LATE``. Neither issues anything.
+
+Drain and abort
+~~~~~~~~~~~~~~~
+
+When the step at ``t`` issues the program's last instruction, the state is
+``DRAINING`` from cycle ``t+2`` and ``IDLE`` from cycle ``t+10``. By then
+the last micro-op's product is in its accumulator and a holding row that it
+closed has been loaded.
+
+A write of ``CTRL.ABORT`` in cycle ``a`` while the state is ``ISSUING``
+ends issue at once: a strobe in cycle ``a`` still issues, and the state is
+``DRAINING`` from cycle ``a+2`` and ``IDLE`` from cycle ``a+10``. The abort
+does not wait for a strobe, so it also ends a run whose strobes have
+stopped. An abort in ``IDLE`` or ``DRAINING`` does nothing. An abort from
+the ring counts from the cycle in which the core takes the ring write, as
+if it were a mode-register write one cycle earlier.
+
+Operand writes
+--------------
+
+A global data bus write in cycle ``u`` is accepted if the state is
+``IDLE`` in cycle ``u+1``. Otherwise it is dropped and sets
+``ERR.OPW_DROP``.
+
+A full write (``gdb_wr_chop`` = 0) stores bus bytes 0 to 15 in row half 0
+and bytes 16 to 31 in row half 1 of the addressed row. A chopped write
+stores the bus half ``gdb_wr_bus_half`` in row half ``gdb_wr_row_half``
+and leaves the other row half unchanged. The aligner turns a full write into
+two half-row writes in consecutive cycles, row half 0 first.
+
+The command decoder must leave at least one idle cycle on ``gdb_wr_valid``
+after a full write, as the channel's column timing does. A write in the
+cycle after an accepted full write is dropped and sets ``ERR.WR_BUSY``.
+
+An accepted write is visible to a ``MAC`` or ``MUL`` of any run that
+starts after it.
+
+Timing of a step
+----------------
+
+For a step whose strobe is on ``cmd_step`` in cycle ``t`` (the step lead is
+5 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - What happens
+   * - ``t+1``
+     - Strobe in the command register; the instruction issues
+   * - ``t+2``
+     - Micro-op in the issue register
+   * - ``t+3``
+     - Micro-op in the broadcast register at the spine
+   * - ``t+4``
+     - Micro-op in every partition's input register; row address at the macros
+   * - ``t+5``
+     - ``MAC`` or ``MUL``: column on ``bank_rd_data``. ``WB``: holding row on ``bank_wb_data``
+   * - ``t+9``
+     - The accumulators hold the sum including this step's product
+
+The column of a ``MAC`` or ``MUL`` must be on the bank read port in cycle
+``t+5`` exactly. The bank read port is ignored in every other cycle.
+
+A ``WB`` drives the holding row as it stands in cycle ``t+4`` onto
+``bank_wb_data`` from cycle ``t+5``. The port keeps that value until the
+next ``WB``. It is zero after a core reset.
+
+The column-to-accumulator latency is therefore 4 cycles, and the micro-op
+reaches all eight partitions 2 cycles after it leaves the issue register.
+
+Write-back gap
+~~~~~~~~~~~~~~
+
+A ``WB`` sends the sum most recently closed before it in step order. It
+must come late enough for that sum's holding row:
+
+- at least 6 cycles after the strobe of a step that closed the sum by its
+  flag,
+- at least 5 cycles after the strobe of the ``MUL`` that closed it.
+
+A ``WB`` earlier than that sets ``ERR.WB_EARLY`` and drives the holding row
+as it stands, which is the previous sum's row. With strobes in every cycle
+the gaps are 6 and 5 steps.
+
+Readout
+-------
+
+A readout request in cycle ``t`` returns its row on ``gdb_rd_data`` in cycle
+``t+7``, with ``gdb_rd_valid`` high for that one cycle. The row is the one
+that the addressed partition holds in cycle ``t+4``: the holding row, or
+accumulators ``8s`` to ``8s+7`` with accumulator ``8s+j`` on bits
+``32j+31`` to ``32j``.
+
+So a readout sees a holding row loaded at the edge that ends cycle ``t+3``
+or earlier. For a close flag at strobe cycle ``c`` the first readout that
+sees the new row is in cycle ``c+6``; for a closing ``MUL``, ``c+5``. The
+accumulators after a step at ``c`` are seen by a readout in cycle ``c+5``.
+
+Readout requests may come in every cycle and may come during a run; they
+do not disturb it. Readouts are accepted in every run state. The cycle
+after reset rule of *Core reset* applies.
+
+Errors
+------
+
+``ERR`` bits are set by the events below and stay set until the ring or a
+mode-register write clears them by writing one. If an event sets a bit in
+the same cycle as a write of one clears it, the bit stays set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set by
+   * - 0
+     - ``OPW_DROP``
+     - Global data bus write while not ``IDLE``
+   * - 1
+     - ``PROG_DROP``
+     - Program or instruction write while not ``IDLE``
+   * - 2
+     - ``STEP_IDLE``
+     - Step strobe in ``IDLE``
+   * - 3
+     - ``STEP_LATE``
+     - Step strobe in ``DRAINING``: the run ended with steps still coming
+   * - 4
+     - ``WB_EARLY``
+     - ``WB`` before its sum's holding row is ready
+   * - 5
+     - ``START_EARLY``
+     - Start within 3 cycles after an accepted operand write
+   * - 6
+     - ``WR_BUSY``
+     - Global data bus write in the cycle after a full write
+
+Register ring
+-------------
+
+The ring is a chain of stops clocked by ``ring_clk``. A frame has the seven
+fields of ``ring_in_*``. The ring controller keeps at most one request
+outstanding on the ring and waits for its response before it sends the
+next.
+
+A frame on ``ring_in_*`` in ring cycle ``r`` leaves on ``ring_out_*`` in
+ring cycle ``r+2`` unchanged, except for a request with ``hop`` = 0:
+
+- a request with ``hop`` > 0 leaves with ``hop`` decremented,
+- a response leaves unchanged,
+- a request with ``hop`` = 0 is for this stop.
+
+A request for this stop is refused when the core is in reset as the ring
+stop sees it, or when the stop is still busy with an earlier request. A
+refused request leaves in ring cycle ``r+2`` as a response with
+``refused`` = 1, its address, and data 0. A request on ``ring_in_*`` in
+ring cycle ``r`` is judged with the state of ring cycle ``r+1``. The ring
+stop sees the core in reset from the moment ``rst_n`` falls (asynchronous
+clear) until the second ``ring_clk`` edge that samples ``rst_n`` high. So
+if ring cycle 0 ends with the first ``ring_clk`` edge that samples
+``rst_n`` high, a request in ring cycle 0 is refused and one in ring cycle
+1 is passed to the core.
+
+Otherwise the stop passes the request to the core through a request and
+acknowledge handshake with two-flop synchronizers. The core performs the
+access in one ``clk`` cycle (a write, or a read of the register as it stands
+in that cycle) and acknowledges. The stop then sends a response with
+``refused`` = 0, the address, and for a read the data read (for a write,
+the data written). The response leaves once the handshake has returned to
+idle (acknowledge seen low), within 10 ring cycles of the request on
+``ring_in_*``; the exact cycle depends on the phase between the clocks. If
+a forwarded frame must leave in the same ring cycle, the response waits one
+ring cycle. The stop is busy from the ring cycle after the request until
+its response leaves.
+
+A core reset during a transfer ends it with a response that is either
+refused, or carries the whole word read before the reset. A ring reset
+during a transfer abandons it without a response. ``ring_out_valid`` is 0
+whenever no frame leaves.
+
+Unused inputs
+-------------
+
+The fields that a port's valid bit does not enable are ignored. The
+bank read port is ignored outside the cycles named in *Timing of a step*.

@@ -1,0 +1,30 @@
+# Partition: one bank pair of the Lambare-PIM bank compute block
+kind = "block"
+kit = "asap7"
+
+# Planned size: twice the estimate of 26,000 instances, because synthesis settings alone move the count by half
+cells = 52000
+
+[limits]
+# The 3% static drop is shared: 0.5% inside the partition, 2.5% in the top's grid
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+# Each active SRAM macro counts as 1.5 mW
+macro_mw.fakeram7_128x64 = 1.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.938
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
