@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second round of cases came later
+from a reading of the plan and the requirements. Each row gives the case
+that failed, its severity, what changed, and the run or test that now covers
+it. Run names are the testbench's ``+test`` values (see *Testbench*).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``MUL r0, MAC r1 .. MAC r7, WB`` with back-to-back strobes: the last sum is ready four cycles after its column, so the row cannot leave in the ``WB``'s own slot and each pass costs 10 cycles for 8 columns (0.80)
+     - high
+     - A 256-bit holding row, loaded by the requantizer when a sum closes; ``WB`` drives it in its own slot and must trail the close, else ``ERR.WB_EARLY``
+     - ``workload`` (prints ``columns_per_cycle``), ``dr_cases``
+   * - DR-2
+     - Both resets asserted, ring released first, the ring writes ``SHIFT`` while the core is in reset; the core leaves reset with 0 and the first write-back uses it
+     - high
+     - All configuration and status live in the core domain; a ring access while the core is in reset completes at once, refused
+     - ``core_reset``
+   * - DR-3
+     - At 16 lanes the upper bytes reach their accumulators in cycle 5, only half the holding row fills, and the figure is 0.5
+     - medium
+     - 32 accumulators at any lane count; 32 lanes built (see *Runs* for the first synthesis count)
+     - ``latency``, first synthesis run record
+   * - DR-4
+     - A program of 32 steps receives 31 strobes; the run never ends and later writes are dropped until a core reset; a loop count of zero can wrap to the maximum
+     - medium
+     - ``CTRL.ABORT`` from the ring or the command port, ``CTRL.RUN_ACTIVE`` readable, a loop count N runs N+1 passes
+     - ``dr_cases``, ``loops``
+   * - DR-5
+     - The core acknowledges a status read, then a core reset clears the held word inside the ring's capture window, and the ring returns a mix of old and zero bits
+     - medium
+     - Held data registers of the crossing carry no reset; only request, acknowledge and synchronizers are reset
+     - ``ring_xfer_reset``
+   * - DR-6
+     - With a broadcast register in the middle of each half, the strip above partition 3 carries the readout chain and both legs, about 600 wires against about 600 tracks
+     - medium
+     - Broadcast register pair at the spine's north end with one tapped bus each way; about 470 wires in a 24 um strip
+     - Placed top timing and the strip's global-route congestion, in the top's placement run record
+   * - DR-7
+     - The ring reads 0b001, a stray step sets bit 1, and a clear-all write removes both
+     - low
+     - Write-one-to-clear, and a set in the cycle of its clear wins
+     - ``errors``
+
+Lesser findings
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Finding and fix
+     - Covered by
+   * - Reset synchronizers need asynchronous-clear flops, which have no scan twin; they and the first stages of crossing synchronizers stay off the chains
+     - Scan shift simulation, ``crossings`` check of the sign-off command
+   * - A run started while a half-row write is still in the broadcast pipeline would meet it at the macros; a start within 3 cycles of an accepted write is refused with ``ERR.START_EARLY``
+     - ``opwrite``
+   * - The throughput figure counts both the first and the last cycle
+     - ``workload``
+   * - A readout must see a new holding row from a stated cycle; the bench reads in that cycle and the one before
+     - ``readout``
+   * - The instruction buffer and the program registers are locked during a run, because the program must not change while it is replayed
+     - ``errors``
+   * - Each partition needs hold buffers on about 290 macro inputs, and the lanes may reach 25,000 instances, so the outline follows the first synthesis count
+     - Partition floorplan run record
+   * - The spine is the top's logic region, not a plain channel; the channel-width check names it as an exemption
+     - Floorplan check
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A write-back at the minimum gap after a close flag: the close flag's sum is final a cycle later than a sum closed by the next ``MUL``, so one five-step rule sends the previous row without an error
+     - high
+     - The gap counts from the closing step: six cycles after a close flag, five after a closing ``MUL``; the error check uses the same rule, and the requantizer takes one cycle
+     - ``dr_cases``
+   * - R2-2
+     - A run whose strobes have stopped is aborted; an abort that waits for the next step boundary never ends it
+     - medium
+     - An abort ends issue at the next core clock edge, strobe or not, and ``RUN_ACTIVE`` falls when the micro-ops in flight have completed
+     - ``dr_cases``

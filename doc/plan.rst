@@ -1,0 +1,328 @@
+Lambare-PIM bank compute block: design plan
+============================================
+
+``pim_channel`` is the processing-in-memory unit of one LPDDR5X-PIM channel,
+on the logic die under the DRAM stack. It sits beside the memory die's column
+I/O strip and sees every column that the channel's sixteen banks deliver. A
+program of up to 32 instructions, loaded through mode-register writes, turns
+each column step of the command decoder into one multiply-accumulate step in
+all eight bank-pair partitions at once. The block is built on ASAP7 for a
+core clock of 1,066 MHz (0.938 ns), twice the column rate of an
+LPDDR5X-8533 channel, from eight identical hardened partitions
+(``pim_bank_pair``) and a top level that holds everything shared.
+
+The ports, registers and cycle rules are in *Interface specification*. This
+page explains how the design is built and where its sizes and margins come
+from.
+
+Data flow
+---------
+
+A step starts as a strobe on ``cmd_step``. The sequencer at the top issues
+the instruction at its program counter, and the micro-op travels through two
+registers to the eight partitions, which all act on it in the same cycle. A
+``MAC`` step reads one column of 32 INT8 weights from the bank read port and
+one row of 32 INT8 activations from the operand buffer, multiplies them byte
+by byte in 32 lanes and adds the products to 32 accumulators of 32 bits.
+When a sum closes, each accumulator is shifted, rounded and saturated to
+INT8, and the 32 bytes wait in the write-back holding row until a ``WB``
+step drives them onto the bank write-back port.
+
+Back-to-back steps alternate the two banks of a pair, so each bank sees one
+column every two cycles and a partition takes one column step every cycle.
+Neither bank port has back-pressure; the column timing of the DRAM decides
+when data is there, and the step lead of 5 cycles is fixed so that the
+operand row and the column arrive in the same cycle.
+
+Operand rows are loaded from the 256-bit global data bus. The burst-chop
+aligner at the top places a 128-bit chopped write into the addressed half of
+a row, and splits a full write into two half-row writes, so the broadcast
+bus to the partitions carries only 128 data bits. Results can also be read
+back over the global data bus: the readout request selects one partition and
+either its holding row or a slice of eight accumulators, and the eight
+partitions' readout buses are ORed together, since only the selected one
+drives anything but zero.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Placement
+   * - Command and bus port registers
+     - Capture ``cmd_*`` and ``gdb_wr_*``
+     - Spine, south end, beside the pins
+   * - Register file
+     - Configuration and error bits, shared by the command port and the ring
+     - Spine, south
+   * - Instruction packer and buffer
+     - Four byte writes make an instruction; 32 entries in flip-flops, one clock gate an entry
+     - Spine, south
+   * - Sequencer
+     - Run state, program counter, three loop counters, issue register
+     - Spine, south
+   * - Aligner
+     - Half-row writes from full and chopped bus writes
+     - Spine, south
+   * - Broadcast registers
+     - One copy drives partitions 0 to 3, one drives 4 to 7
+     - Spine, north end
+   * - Readout merge
+     - West and east OR registers, final OR into the bus register
+     - Spine, north end and south end
+   * - Ring stop
+     - Register-ring node on ``ring_clk``, handshake to the core registers
+     - Spine, north
+   * - Reset entry
+     - Synchronizers for both resets and the reset pipeline
+     - Spine, north
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - Input register
+     - Micro-op, half-row write, readout select and requantizer shift
+   * - Operand buffer
+     - 64 rows of 256 bits on four ``fakeram7_128x64``; macro m holds bytes 8m to 8m+7
+   * - Port registers
+     - Column in, write-back row out, one byte slice a lane
+   * - Lanes
+     - 32 signed 8x8 multipliers over two cycles, 32-bit accumulators, requantizer
+   * - Holding row
+     - 256 bits, loaded when a sum closes
+   * - Readout register
+     - Holding row or an accumulator slice when selected, zero otherwise
+
+The operand buffer was planned on one 64x256 macro, which the current memory
+release withdraws. It is rebanked on four 128x64 macros read with the same
+address in the same cycle, so the read latency stays one cycle and nothing
+downstream changes. Rows 64 to 127 are never addressed. *Macro rebanking*
+maps the old macro's pins to the new ones.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the column is on the bank read pins, five
+cycles after its strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Partition
+   * - -1
+     - Micro-op in the input register; the macros take the row address
+   * - 0
+     - Column on the pins; the macros read
+   * - 1
+     - Column and operand row registered; partial products formed
+   * - 2
+     - Partial products registered; 16-bit product formed
+   * - 3
+     - Product registered; accumulator adds (a closing ``MUL`` requantizes the old sum here)
+   * - 4
+     - Accumulator holds the new sum; a close flag requantizes it here
+
+Column to accumulator takes 4 cycles, the requirement's limit. The
+multiplier is split over two cycles because an 8x8 signed multiply, its
+16-bit reduction and a 32-bit add do not fit one 0.938 ns cycle at the slow
+corner together with the wire from the port registers.
+
+The requantizer shifts first and then adds the rounding bit to the eight
+bits that survive, with the saturation decided from the bits above them. It
+therefore needs no 32-bit adder and fits one cycle, and a write-back can
+follow a closing ``MUL`` by five steps. A close flag closes one cycle later
+than a closing ``MUL``, because the flagged step's own product must be in
+the accumulator first, so its write-back needs six steps. A program of
+eight-column tiles writes back one tile while it accumulates the next with
+room to spare.
+
+Lockstep broadcast
+~~~~~~~~~~~~~~~~~~
+
+The issue register sits at the spine's south end with the sequencer. The
+micro-op then passes the broadcast register pair at the spine's north end
+and the partitions' input registers, two cycles after issue against a limit
+of four. Every partition has the same depth, and every partition receives
+its own ``sel_wr`` and ``sel_ro`` lines, so the eight copies need no
+position strap and stay identical.
+
+The longest leg runs from the spine's north end to partition 0's north-edge
+pins, about 380 um along the north strip. At roughly 0.8 ps/um for a
+buffered M4/M6 wire at the slow corner, the wire costs about 300 ps, and
+with the register's clock-to-output, the partition's input budget and
+uncertainty the leg is estimated at 590 ps. If placed timing misses there,
+the fallback is a register halfway along each bus, with an equal-depth delay
+register for the two inner partitions.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``ring_clk`` enter at the middle of the north edge. The top's
+clock tree runs along the north strip to each partition's clock pin and to
+the top's own registers, and is balanced against the partitions' insertion
+delay as their timing views report it. Only the ring stop and the ring side
+of the crossing run on ``ring_clk``.
+
+The ring reaches the core registers through one request and acknowledge
+handshake. Both flags pass two-flop synchronizers, and the address, write
+data and read data sit in held registers that change only while the other
+side is not looking. The held registers carry no reset, so a core reset
+during a read cannot tear the word that the ring is capturing.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The core reset then passes one register at
+the top and one register in each partition, and the top's own logic takes
+one more register at the top, so every core register leaves reset on the
+same edge. Logic behind the pipeline uses synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. The minimum reset lengths (48
+``clk`` cycles for ``rst_n``, 4 ``ring_clk`` cycles for ``ring_rst_n``)
+come from the four core reset stages and from the ring stop, which must see
+a core reset through its own synchronizer and clear its half of a transfer
+before the core leaves reset.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop is on a scan chain except the reset synchronizers and the
+first stage of each crossing synchronizer. A partition has four chains.
+At the top, chain c of partition 0 continues into chain c of partition 1 and
+so on to partition 3, and likewise for 4 to 7, so the threading stays within
+a half and the wires are short. The top's own registers form two ``clk``
+chains and one ``ring_clk`` chain. A chain never mixes clocks, so no lockup
+latches are needed. In ``shift`` both clocks run at 10 ns and ``scan_en`` is
+held at 1 by case analysis.
+
+Clock gates are the kit's integrated clock-gate cell behind a wrapper, with
+the test enable tied to ``scan_en``. Stage valid bits drive the gate enables,
+in the manner of the pipelined processor of the reference lecture (section
+on the pipelined implementation), so an idle pipeline stage does not clock
+its 256-bit registers.
+
+Floorplan
+---------
+
+The outline is a long rectangle, about five times wider than tall, fixed at
+RTL freeze. From west to east it holds partitions 0 to 3, a spine of about
+70 um and partitions 4 to 7, all unmirrored, with 10 um plain channels
+between neighbouring partitions. A strip about 24 um tall runs along the
+whole north edge above the partitions.
+
+Pins
+~~~~
+
+Every bank port, the global data bus and the command port sit on the south
+edge in the order of the memory die's column I/O strip: pair 0 (banks 0 and
+1) at the west end, pair 7 at the east end, and the bus and command port
+below the spine between pairs 3 and 4. Within a pair, the read and
+write-back bytes of lane i sit side by side, and lane i is placed above
+them. A partition's 512 data pins on an 80 um edge need a pitch of about
+0.156 um, a little over three M5 tracks (0.048 um). The ring, the clocks,
+the resets and the scan ports enter on the north edge.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The plan estimated 3,600 um2 of cells at 32 lanes and 1,445 um2 for the four
+macros (16.72 by 21.6 um each). At 52% starting utilization of the cell
+area the partition core needs about 3,600 / 0.52 + 1,445 = 8,370 um2, for
+example 80 by 105 um. With the halo around the macros and the rows beside
+them the plan takes 80 by 122 um. The first synthesis count sets the final
+size (see *Runs*).
+
+Macros are placed at the north end of the partition: two stacked against
+the west edge and mirrored so their pins face east, two against the east
+edge facing west. The west pair holds bytes 0 to 15 and feeds lanes 0 to 15
+in the west half. The operand registers sit beside the macro pins, with
+room for the hold buffers that the macros' 50 ps hold time needs on every
+input. The lanes fill the south 70 um as byte slices above their pins, so
+the operand row travels at most about 100 um in its cycle.
+
+North strip and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Horizontal top-level wires cannot cross a partition, since the partitions
+own M1 to M6 and M7 runs vertically, so they run in the north strip. Its
+widest point, above partition 3, carries 256 readout bits, about 160
+broadcast bits and about 40 others (selects, resets, scan, clock), about
+470 wires. M4 (0.048 um pitch) and M6 (0.064 um pitch) give 500 and 375
+tracks in 24 um; with a fifth of them taken by power and blockages, about
+700 remain, so the strip runs at about two thirds of its tracks, with M2
+as spill. The 10 um channels between partitions carry only the power
+straps and the few wires that drop from the strip to the south pins of the
+spine. They stay under the requirement's 12 um.
+
+Timing budgets
+--------------
+
+The core clock is 0.938 ns. Setup is checked at SS, 0.63 V, 100 C with 28
+ps of uncertainty and 5% derate, early and late, on cells and nets; hold at
+SS and FF with 8 ps. The macros have only a typical view, so they take a
+10% derate.
+
+Each port budget below is the share of the period spent outside the block.
+What remains inside is the period less the budget and the 28 ps of setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the block
+     - Left inside
+   * - Bank read and write-back (top)
+     - 375 ps
+     - 535 ps
+   * - Global data bus and command port (top)
+     - 470 ps
+     - 440 ps
+   * - Register ring (top, ``ring_clk``)
+     - 5 ns
+     - 4.97 ns
+   * - Partition ``rd_``, ``wb_``
+     - 410 ps (375 ps plus the top's short wire)
+     - 500 ps
+   * - Partition ``bc_``, ``sel_``, ``rst_n``
+     - 563 ps (0.6 of the period; the top owns the strip)
+     - 347 ps
+   * - Partition ``ro_``
+     - 516 ps (0.55 of the period)
+     - 394 ps
+
+Budgets count from the mean clock arrival at the port registers. The split
+between the levels matters only where a wire crosses the partition edge.
+For the broadcast, the top spends 0.6 of the period on the strip wire, and
+the partition has the rest to its input register, which sits just inside
+its north edge.
+
+Power
+-----
+
+The top carries a mesh on M8 and M9, fed at points about 40 um apart that
+stand for the die's power bumps, and brings it down to the partitions'
+M6 supply pins through M7 straps. Partitions use M1 and M2 rails, M5 and M6
+straps, and join each macro's supply pins. The static drop limit of 3% is
+shared out as 0.5% inside a partition and 2.5% at the top, because the two
+drops add.
+
+The plan's first estimate is about 31 mW a partition, of which 6 mW are the
+four macros at 1.5 mW each, and about 275 mW for the block, roughly
+2.3 W/mm2 over 780 by 152 um, so the top's mesh needs wide straps.
+
+Checks outside the sign-off command
+-----------------------------------
+
+Our own scripts measure what ``signoff`` does not: the start utilization,
+channel widths (the spine is the top's logic region and is named as such),
+pin sides and order, macro orientation, routing layers, SLVT share, the
+instance count over all levels, flat timing across the hierarchy, a scan
+shift simulation through every chain, and a four-state simulation in which
+no control output is unknown after reset.
