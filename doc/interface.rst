@@ -451,6 +451,11 @@ same cycle both take effect if they address different registers. If they
 address the same register, the mode-register write is taken and the ring
 write is dropped; the ring still receives a normal response.
 
+One pair of different registers interacts: ``INSTR_PTR`` and
+``INSTR_BYTE`` written in the same cycle. The pointer takes the written
+value and the byte count is cleared. If the byte was the fourth, its
+instruction is still stored in the entry that the old pointer named.
+
 Instruction set
 ---------------
 
@@ -500,6 +505,11 @@ in either of two ways:
   added, or
 - at a ``MUL`` step while a sum is open; the ``MUL`` itself then starts the
   next sum.
+
+Only a core reset clears the open sum. A start or an abort leaves it, so a
+``MUL`` at the start of the next run closes a sum that the previous run left
+open. A ``MUL`` with its own close flag that also closes an open sum counts
+as a close by flag for the write-back gap.
 
 At a close every accumulator is requantized: it is shifted right
 arithmetically by ``SHIFT``, rounded half up (the last bit shifted out is
@@ -632,8 +642,9 @@ reaches all eight partitions 2 cycles after it leaves the issue register.
 Write-back gap
 ~~~~~~~~~~~~~~
 
-A ``WB`` sends the sum most recently closed before it in step order. It
-must come late enough for that sum's holding row:
+A ``WB`` sends the sum most recently closed before it in step order, also
+across run boundaries. It must come late enough for that sum's holding
+row:
 
 - at least 6 cycles after the strobe of a step that closed the sum by its
   flag,
@@ -732,10 +743,16 @@ idle (acknowledge seen low), within 10 ring cycles of the request on
 ``ring_in_*``; the exact cycle depends on the phase between the clocks. If
 a forwarded frame must leave in the same ring cycle, the response waits one
 ring cycle. The stop is busy from the ring cycle after the request until
-its response leaves.
+the cycle before its response leaves, so a request judged in the cycle in
+which the response leaves is taken.
+
+A response carries ``hop`` = 0 and the request's ``write`` bit, also when it
+is refused.
 
 A core reset during a transfer ends it with a response that is either
-refused, or carries the whole word read before the reset. A ring reset
+refused, or carries the whole word read before the reset. It is refused
+when the reset reaches the stop before the acknowledge has been seen, and
+then leaves 5 to 7 ring cycles after the request. A ring reset
 during a transfer abandons it without a response. ``ring_out_valid`` is 0
 whenever no frame leaves.
 
