@@ -132,7 +132,7 @@ table names ``ring_clk``.
    * - ``cmd_rd_slice``
      - 2
      - in
-     - Accumulator slice (accumulators 8s to 8s+7), when ``cmd_rd_acc`` is 1
+     - Accumulator slice s (accumulators 4j+s, j = 0 to 7), when ``cmd_rd_acc`` is 1
    * - ``gdb_wr_valid``
      - 1
      - in
@@ -660,8 +660,12 @@ Readout
 A readout request in cycle ``t`` returns its row on ``gdb_rd_data`` in cycle
 ``t+7``, with ``gdb_rd_valid`` high for that one cycle. The row is the one
 that the addressed partition holds in cycle ``t+4``: the holding row, or
-accumulators ``8s`` to ``8s+7`` with accumulator ``8s+j`` on bits
-``32j+31`` to ``32j``.
+slice ``s`` of the accumulators, with accumulator ``4j+s`` on bits
+``32j+31`` to ``32j`` (j = 0 to 7). Slice 0 is therefore accumulators 0, 4,
+8 and so on to 28. A slice interleaves the accumulators this way so that
+bits ``32j+31`` to ``32j`` of every source come from lanes ``4j`` to
+``4j+3``, which lie side by side, and the readout mux needs no wires across
+the partition.
 
 So a readout sees a holding row loaded at the edge that ends cycle ``t+3``
 or earlier. For a close flag at strobe cycle ``c`` the first readout that

@@ -11,10 +11,16 @@ module pim_readout_register (
   output logic [255:0]  ro_data
 );
 
+  logic [255:0] slice_word;
   logic [255:0] selected;
 
-  // Slice s is accumulators 8s to 8s+7, which lie side by side.
-  assign selected = source_acc ? accumulators[256 * slice +: 256] : holding_row;
+  // Slice s takes accumulators s, s+4, .. s+28, so that field j of every
+  // source comes from lanes 4j to 4j+3 and the mux stays local to them.
+  for (genvar field = 0; field < 8; field++) begin : gen_field
+    assign slice_word[32 * field +: 32] = accumulators[32 * (4 * field + 32'(slice)) +: 32];
+  end
+
+  assign selected = source_acc ? slice_word : holding_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
