@@ -1,0 +1,58 @@
+# Partition placement: scan stitching, timing-driven global placement, repair, legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit_timing SS
+read_db [file join $build_dir pdn.odb]
+read_sdc $sdc_func
+set_layout_rc
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use_cells
+
+# First placement, only to order the scan chains by location
+global_placement -density $place_density
+set chain_lengths [stitch_scan_chains $scan_chain_count scan_in scan_out]
+puts "Scan: chains of $chain_lengths flops"
+
+# Every input meets a buffer first. The partition's ports face the top's long strip wires, and
+# sign-off wants no port to meet logic directly.
+buffer_ports -inputs
+
+# Timing-driven placement of the stitched netlist
+global_placement -timing_driven -density $place_density -skip_initial_place
+
+# The lane and operand guides have done their work. Buffers that repair and the clock tree add
+# join no guide, and the legalizer keeps such cells out of every guide, which sent them all to
+# the north band, so the guides go before the first repair.
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+estimate_parasitics -placement
+
+# Electrical repair. scan_en reaches every scan flop and clock gate and gets its tree here, but
+# this mode holds it at 0, and repair leaves a net under a case alone, so the case is lifted
+# for the repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+report_stage legalized
+
+# Setup repair on the placement; the accumulators' far loads on the readout need buffers
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Supplies of the cells that scan and repair added
+global_connect
+
+estimate_parasitics -placement
+write_stage placed
+write_def [file join $build_dir placed.def]
+write_verilog [file join $build_dir placed.v]
+report_stage placed
+
+# Congestion ahead of routing, from a trial global route that is not saved
+global_route -allow_congestion -verbose -congestion_report_file [file join $build_dir reports placed_congestion.rpt]

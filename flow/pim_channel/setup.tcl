@@ -1,0 +1,158 @@
+# Layout settings of pim_channel, by stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname [file dirname $flow_dir]]
+foreach library {kit rc report} {
+    source [file join $root_dir flow lib $library.tcl]
+}
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Paths
+set build_dir [setting BUILD_DIR [file join $root_dir build pim_channel]]
+set kit_dir [setting KIT_DIR [file join $root_dir build kit]]
+set partition_dir [file join $root_dir build pim_bank_pair]
+set partition_lef [setting PARTITION_LEF [file join $partition_dir pim_bank_pair.lef]]
+set partition_lib [setting PARTITION_LIB [file join $partition_dir pim_bank_pair_slow.lib]]
+set netlist [file join $build_dir synth.v]
+set sdc_file [file join $root_dir constraints pim_channel.func.sdc]
+file mkdir [file join $build_dir reports]
+
+set_thread_count 4
+
+# Views
+set corner SS
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+# SLVT stays out of the top's repairs, because its share is limited and the
+# top's paths are long wires rather than deep logic.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_SL}
+
+proc read_views {} {
+    read_kit_views
+    read_lef $::partition_lef
+    read_kit_timing $::corner
+    read_liberty $::partition_lib
+}
+
+proc set_wire_values {} {
+    set_layout_rc
+    # The platform gives M8 and M9 no resistance, which stops drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Partitions
+set partition_master pim_bank_pair
+set partition_count 8
+
+# Partition instances, west to east by their index in gen_pair
+proc get_partitions {} {
+    set partitions {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition_master} {
+            continue
+        }
+        if {![regexp {gen_pair\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+            error "partition [$inst getName] has no index in its name"
+        }
+        lappend partitions [list $index $inst]
+    }
+    if {[llength $partitions] != $::partition_count} {
+        error "found [llength $partitions] instances of $::partition_master, expected $::partition_count"
+    }
+    set instances {}
+    foreach entry [lsort -integer -index 0 $partitions] {
+        lappend instances [lindex $entry 1]
+    }
+    return $instances
+}
+
+# Floorplan
+set channel_width 10.0
+set spine_width 70.0
+set strip_height 24.0
+set south_margin 6.0
+set side_margin 5.0
+# The core keeps off the die's edge: the grid's straps end a few nanometres
+# past the core, and the rails' via stacks must clear the ends of the pins.
+set core_margin 1.08
+set partition_halo 0.54
+# Rows keep off the partitions' north edge, so the drops to their pins find
+# free tracks and no rail or power via stands in their way.
+set partition_halo_north 2.16
+set tap_distance 25
+
+# Partition x positions snap to this grid, so that their M5 pins stay on the
+# top's M5 tracks and their edges on the placement sites.
+set partition_grid_x 0.432
+set partition_grid_y 2.16
+
+# Pins
+set signal_pin_layer M5
+set pin_depth 0.5
+set south_pin_pitch 0.096
+set north_pin_pitch 0.288
+
+# Power grid
+set rail_width 0.018
+set m7_width 0.544
+set m7_pitch 5.4
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 10.8
+set bump_pitch 40.0
+set bump_size 16.0
+
+# Scan
+# Chains 8 and 9 take the top's clk registers and chain 10 its ring_clk
+# registers. The reset synchronizers and the first stage of each crossing
+# synchronizer stay off the chains.
+set scan_chains {{8 clk} {9 clk} {10 ring_clk}}
+set scan_keep_off {u_*reset_sync.* *_sync.meta*}
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set readout_chain_cell OR2x2_ASAP7_75t_R
+set max_wire_length 120
+set budget_inputs {bc_* sel_* rst_n}
+set input_share 0.6
+
+# Placement guides by instance name
+set spine_south_cells {u_command_port.* u_register_file.* u_instr_buffer.* u_sequencer.* u_aligner.*
+    u_readout.ro_* u_readout.valid_delay* u_readout.gdb_rd_* core_rst_n*}
+set spine_north_cells {u_broadcast_west.* u_broadcast_east.* u_readout.west_data* u_readout.east_data*
+    u_ring_stop.* u_ring_target.* u_*reset_sync.* pair_rst_n*}
+set strip_cells {readout_chain_*}
+set spine_split 0.55
+set guide_max_fanout 16
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set hold_margin 10
+
+# Routing
+# Fillers of each threshold flavor in use, since a row's wells follow its cells
+set fill_cells {}
+foreach flavor {R L} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
