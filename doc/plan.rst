@@ -216,6 +216,30 @@ RTL freeze. From west to east it holds partitions 0 to 3, a spine of about
 between neighbouring partitions. A strip about 24 um tall runs along the
 whole north edge above the partitions.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 765.072 by 139.320 um (5.5 to 1)
+   * - Core
+     - 1.08 um inside the die
+   * - Partitions
+     - 78.084 by 108.540 um, 6.48 um above the south edge
+   * - Plain channels
+     - 10.044 um (18 rows of sites)
+   * - Spine
+     - 70.092 um, from x = 347.652 to 417.744 um
+   * - North strip
+     - 24.03 um, from y = 115.02 um
+
+The die follows from the partition: 8 x 78.084 + 6 x 10.044 + 70.092 =
+755.0 um of partitions, channels and spine, with 5.2 um at the west end and
+4.9 um at the east end for the core margin and the end rows, gives 765 um.
+In height, 6.48 um below the partitions, 108.54 um of partition and the
+24.03 um strip with the margins give 139.3 um.
+
 Pins
 ~~~~
 
@@ -231,12 +255,30 @@ the resets and the scan ports enter on the north edge.
 Partition size
 ~~~~~~~~~~~~~~
 
-The plan estimated 3,600 um2 of cells at 32 lanes and 1,445 um2 for the four
-macros (16.72 by 21.6 um each). At 52% starting utilization of the cell
-area the partition core needs about 3,600 / 0.52 + 1,445 = 8,370 um2, for
-example 80 by 105 um. With the halo around the macros and the rows beside
-them the plan takes 80 by 122 um. The first synthesis count sets the final
-size (see *Runs*).
+The first synthesis at 32 lanes gave 22,627 cells against the planned 26,000,
+close enough to keep 32 lanes (see *Runs*). The floorplan script sizes the
+core from the synthesized cell area, with every flop counted at the size of
+its scan twin, because the layout swaps them in after the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells (scan flops counted)
+     - 3,440 um2
+   * - Four macros
+     - 1,445 um2
+   * - Core at 52% starting utilization
+     - 3,440 / 0.52 + 1,445 = 8,060 um2
+   * - Core
+     - 75.924 by 106.380 um
+   * - Die (1.08 um margin)
+     - 78.084 by 108.540 um
+
+The width is set by the south pins rather than by the area: 512 pins at
+three M5 tracks (0.144 um) need 73.7 um. The height then follows from the
+area, so the partition is a little shorter than the plan's 122 um.
 
 Macros are placed at the north end of the partition: two stacked against
 the west edge and mirrored so their pins face east, two against the east
@@ -251,9 +293,10 @@ North strip and channels
 
 Horizontal top-level wires cannot cross a partition, since the partitions
 own M1 to M6 and M7 runs vertically, so they run in the north strip. Its
-widest point, above partition 3, carries 256 readout bits, about 160
-broadcast bits and about 40 others (selects, resets, scan, clock), about
-470 wires. M4 (0.048 um pitch) and M6 (0.064 um pitch) give 500 and 375
+widest point carries 256 readout bits, about 160 broadcast bits and about
+40 others (selects, resets, scan, clock), about 470 wires. The placed top's
+global route puts 470 nets across the widest cut (above partition 1): 186 on
+M2, 174 on M4 and 110 on M6. M4 (0.048 um pitch) and M6 (0.064 um pitch) give 500 and 375
 tracks in 24 um; with a fifth of them taken by power and blockages, about
 700 remain, so the strip runs at about two thirds of its tracks, with M2
 as spill. The 10 um channels between partitions carry only the power
