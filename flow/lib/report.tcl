@@ -103,8 +103,8 @@ proc pin_clock_arrival {pin corner} {
     return ""
 }
 
-# Insertion delay and skew at the registers, the macros' clock arrival, and the worst slew at any
-# pin of the clock network, for each corner loaded; slews over slew_limit are listed
+# Insertion delay and skew at the registers, the macros' clock arrival and the worst slew at any
+# pin of the clock network, for each corner loaded. Pins over slew_limit are listed in the report.
 proc report_clock_tree {stage slew_limit} {
     set path [file join $::build_dir reports ${stage}_tree.rpt]
     file mkdir [file dirname $path]
@@ -152,8 +152,8 @@ proc report_clock_tree {stage slew_limit} {
     close $channel
 }
 
-# Markers in a detailed router's violation report, which the router leaves empty on a clean
-# route; a missing report stops the stage
+# Markers in the detailed router's violation report. The router leaves it empty on a clean
+# route, so a missing report stops the stage.
 proc count_violations {path} {
     if {![file exists $path]} {
         error "the router wrote no violation report $path"

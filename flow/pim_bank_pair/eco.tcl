@@ -1,4 +1,4 @@
-# Timing ECO on the routed partition: the last setup, hold and slew misses on extracted wires
+# Timing ECO on the routed partition, for the last setup, hold and slew misses on extracted wires
 
 source [file join [file dirname [info script]] setup.tcl]
 

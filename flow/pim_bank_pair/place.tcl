@@ -14,16 +14,15 @@ global_placement -density $place_density
 set chain_lengths [stitch_scan_chains $scan_chain_count scan_in scan_out]
 puts "Scan: chains of $chain_lengths flops"
 
-# Every input meets a buffer first. The partition's ports face the top's long strip wires, and
-# sign-off wants no port to meet logic directly.
+# Every input meets a buffer first, because sign-off allows no port to drive logic directly
 buffer_ports -inputs
 
 # Timing-driven placement of the stitched netlist
 global_placement -timing_driven -density $place_density -skip_initial_place
 
-# The lane and operand guides have done their work. Buffers that repair and the clock tree add
-# join no guide, and the legalizer keeps such cells out of every guide, which sent them all to
-# the north band, so the guides go before the first repair.
+# The lane and operand guides have done their work once the lanes stand over their pins. The
+# legalizer keeps cells of no guide out of every guide, and the buffers of repair and of the
+# clock tree join none, so the guides go before the first repair.
 foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }

@@ -1,4 +1,4 @@
-# Abstract and timing views of the routed partition, for the top level; one corner a session
+# Abstract and timing views of the routed partition for the top level, one corner a session
 
 source [file join [file dirname [info script]] setup.tcl]
 
