@@ -50,6 +50,13 @@ register at the top, then one register in each partition and one more at the
 top, so the top and all eight partitions leave reset on the same edge. All
 core logic behind it has a synchronous reset.
 
+The assertion passes the same pipeline. If ``rst_n`` falls in cycle ``X``,
+every core register takes its reset value at the edge that ends cycle
+``X+2``, and every output is zero from cycle ``X+3`` on. Requests on the
+ports in cycles ``X`` to ``X+2`` are lost, and the outputs in cycles ``X+1``
+and ``X+2`` still carry the results of requests made before cycle ``X``
+(a readout requested in cycle ``X-6`` or ``X-5``, for example).
+
 Let cycle 0 be the cycle that ends with the first ``clk`` edge at which
 ``rst_n`` is sampled high. Requests on the command port and the global data
 bus are ignored up to and including cycle 3. A request on the port in cycle
