@@ -52,7 +52,7 @@ core logic behind it has a synchronous reset.
 
 The assertion passes the same pipeline. If ``rst_n`` falls in cycle ``X``,
 every core register takes its reset value at the edge that ends cycle
-``X+2``, and every output is zero from cycle ``X+3`` on. Requests on the
+``X+2``, and every ``clk``-domain output is zero from cycle ``X+3`` on. Requests on the
 ports in cycles ``X`` to ``X+2`` are lost, and the outputs in cycles ``X+1``
 and ``X+2`` still carry the results of requests made before cycle ``X``
 (a readout requested in cycle ``X-6`` or ``X-5``, for example).
