@@ -38,15 +38,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=1",
-      "+test=operand +seed=1",
+      "+test=opwrite +seed=1",
       "+test=readout +seed=1",
       "+test=loops +seed=1",
       "+test=errors +seed=1",
       "+test=core_reset +seed=1",
       "+test=ring_reset +seed=1",
       "+test=reset_min +seed=1",
-      "+test=reset_transfer +seed=1",
-      "+test=dr1_dr4 +seed=1",
+      "+test=ring_xfer_reset +seed=1",
+      "+test=dr_cases +seed=1",
       "+test=random +seed=1"
     ]
   },
