@@ -28,12 +28,14 @@ endef
 
 # Equivalence of a netlist with the RTL
 # The checker refuses inputs behind a link or in its working folder, so the
-# job runs in the real build folder with copies one folder below.
-# $(call prove_equal,TOP,FILES,LIBS,NETLIST,STAGES,WORKDIR,BLACKBOXES)
+# job runs in the real build folder with copies one folder below. Outputs
+# that only the layout drives (REMOVED_PORTS) are taken off the reference,
+# and the netlist must come without them too.
+# $(call prove_equal,TOP,FILES,LIBS,NETLIST,STAGES,WORKDIR,BLACKBOXES[,REMOVED_PORTS])
 define prove_equal
 	@rm -rf $(6) && mkdir -p $(6)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
-	    --ignore-assertions --findings $(6)/in/ref.found -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 \
+	    $(foreach port,$(8),--remove-port $(port)) --ignore-assertions --findings $(6)/in/ref.found -o $(6)/in/ref.v $(2) > $(6)/ref.log 2>&1 \
 	    || { tail -20 $(6)/ref.log; exit 1; }
 	cp $(4) $(6)/in/netlist.v
 	cp -r $(5) $(6)/in/stages
