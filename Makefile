@@ -104,6 +104,9 @@ $(LAYOUT_STAGES):
 -include flow/pim_bank_pair/block.mk
 -include flow/pim_channel/block.mk
 
+# Project checks outside the sign-off command
+include checks/checks.mk
+
 # Sign-off of every level, partition first
 signoff: final
 	signoff run signoff/pim_bank_pair.toml -j $(THREADS)
@@ -111,3 +114,71 @@ signoff: final
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/synth.v $(BUILD)/$(level)/equiv) $(BUILD)/kit $(BUILD)/sim
+
+# Continuous integration
+# make ci runs these steps in order, stops at the first that fails and prints the time of each.
+include tools/ci.mk
+
+CI_BUILD := $(BUILD)/ci
+CI_STEPS := $(foreach level,$(LEVELS),ci-bench-$(level)) $(foreach level,$(LEVELS),ci-mutants-$(level)) \
+    ci-synth-$(PAIR) ci-place-$(PAIR) ci-gate-$(PAIR) ci-equiv-$(PAIR) \
+    ci-early-$(PAIR) ci-synth-pim_channel ci-early-pim_channel \
+    ci-floorplan-$(PAIR) ci-tests
+
+ci:
+	@failed=""; summary=""; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    if [ -n "$$failed" ]; then \
+	        summary="$$summary$$(printf '%-28s %-8s' $$step 'not run')\n"; \
+	        continue; \
+	    fi; \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=$$step; fi; \
+	    summary="$$summary$$(printf '%-28s %-8s %6d s' $$step $$result $$(($$(date +%s) - start)))\n"; \
+	done; \
+	printf "\nCI steps\n$$summary"; \
+	printf '%-28s %-8s %6d s\n' total "$${failed:+FAIL}" $$(($$(date +%s) - begin)); \
+	test -z "$$failed"
+
+# Every mode of a level, as its sign-off configuration lists them: mode name, then SDC
+sdc_modes = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(mode["name"] + " " + sdc for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] for sdc in mode["sdc"]))' signoff/$(1).toml)
+
+# Scan outputs are driven by the stitched chains, while the RTL ties them low
+PAIR_SCAN_OUTPUTS := scan_out
+
+# Mutants run only behind a bench that passes on every level, because a failing run leaves
+# nothing for them to catch
+define ci_level
+ci-bench-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench --out $(CI_BUILD)/$(1) -j $(THREADS)
+
+ci-mutants-$(1):
+	signoff run signoff/$(1).toml --only mutants --out $(CI_BUILD)/$(1).mutants -j $(THREADS)
+
+ci-synth-$(1): $(BUILD)/$(1)/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
+
+ci-place-$(PAIR): $(PAIR_BUILD)/placed.odb $(PAIR_BUILD)/placed.def $(PAIR_BUILD)/placed.v
+
+ci-gate-$(PAIR): $(PAIR_BUILD)/placed.odb
+	$(call placement_gate,$<,$(call sdc_modes,$(PAIR)),$(BUILD)/kit,$(CI_BUILD)/gate/$(PAIR).rpt)
+
+ci-equiv-$(PAIR): $(PAIR_BUILD)/placed.odb
+	$(call equiv_netlist,$<,$(PAIR_SCAN_OUTPUTS),$(CI_BUILD)/equiv/$(PAIR)_placed.v)
+	$(call prove_equal,$(PAIR),$(call synth_files,$(PAIR)),$(strip $(SLOW_LIBS) $(macro_libs)),$(CI_BUILD)/equiv/$(PAIR)_placed.v,$(PAIR_BUILD)/synth/stages,$(CI_BUILD)/equiv/$(PAIR),,$(PAIR_SCAN_OUTPUTS))
+
+ci-early-$(PAIR): $(PAIR_BUILD)/placed.def
+	signoff run signoff/$(PAIR).toml --early $< --out $(CI_BUILD)/$(PAIR).early -j $(THREADS)
+
+ci-early-pim_channel: $(BUILD)/pim_channel/synth.v
+	signoff run signoff/pim_channel.toml --early $< --out $(CI_BUILD)/pim_channel.early -j $(THREADS)
+
+# The top's floorplan needs the partition's routed views, so CI checks the partition's alone
+ci-floorplan-$(PAIR): $(PAIR_BUILD)/placed.def check-floorplan-partition
+
+ci-tests:
+	$(PYTHON) -m pytest -q tests
+
+.PHONY: ci ci-tests $(CI_STEPS)

@@ -1,0 +1,11 @@
+# gate_case, scan shift mode (ps, fF)
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty 28 [get_clocks clk]
+set_case_analysis 1 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_input_delay -clock clk 5000 [get_ports data_in*]
+set_output_delay -clock clk 5000 [get_ports data_out*]
