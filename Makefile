@@ -151,7 +151,7 @@ PAIR_SCAN_OUTPUTS := scan_out
 # nothing for them to catch
 define ci_level
 ci-bench-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench --out $(CI_BUILD)/$(1) -j $(THREADS)
+	signoff run signoff/$(1).toml --only lock,design,bench,coverage --out $(CI_BUILD)/$(1) -j $(THREADS)
 
 ci-mutants-$(1):
 	signoff run signoff/$(1).toml --only mutants --out $(CI_BUILD)/$(1).mutants -j $(THREADS)
