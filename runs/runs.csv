@@ -10,3 +10,14 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 05-electrical,pim_bank_pair,sign-off trial,43.2,0,14.4,0,0,4015,"input buffers, enable tree repaired with its case lifted"
 06-signoff,pim_bank_pair,sign-off,43.2,0,14.4,0,0,4015,"SIGNOFF FAIL: bench, coverage, mutants, gatesim, power, ir (reference model reads the old readout slices)"
 06-signoff,pim_bank_pair,sign-off (bench checks),,,,,,4015,"bench again after the model took the new slices: workload passes, 32.2 mW, drop 0.39%; reset_min fails on RTL and netlists"
+01-placement-legs,pim_channel,placement,82.9,0,,0,,1647,"placement-based partition views; far legs 380 ps with +85 ps of budget; strip at most 470 nets, no overflow"
+01-placement-legs,pim_channel,placement,-17.1,-204.6,,0,,1584,"routed partition views; the leg budget counted the partition's internal insertion delay"
+01-placement-legs,pim_channel,placement,82.8,0,,0,,1886,"budget from the launching clock pin, port buffers; far legs 422 ps with +108 ps of budget"
+02-clock-tree,pim_channel,clock tree,0.7,0,-184.8,,,1555,"RVT tree without bounds: 929 ps edges at the partition pins, 654 to 810 ps latency"
+02-clock-tree,pim_channel,clock tree,46.6,0,10.3,,,1822,"LVT tree, skew bound 30 ps, delay buffers at early partitions: partitions within 6 ps of the top's registers (estimated)"
+03-route-eco,pim_channel,global route,-301.8,-59100.8,-10.6,0,,2129,"crosstalk cures buffered 5,901 nets over the partitions and broke the legs"
+03-route-eco,pim_channel,routed,55.0,0,-5.2,0,0,1861,"bank ports unbuffered; write-back hold misses at the fast corner"
+03-route-eco,pim_channel,ECO,35.4,0,4.9,0,0,1864,"sign-off trial: 4,107 ports without a buffer, 48 partition outputs over slew"
+03-route-eco,pim_channel,routed,34.5,0,9.0,0,0,2131,"buffers at 4,434 ports, 4,096 of them in the band under the partitions"
+03-route-eco,pim_channel,ECO,47.2,0,11.4,0,0,2133,"partition delay buffers chosen again on extracted wires (all removed); sign-off trial passes slack and electrical"
+07-signoff-pass,pim_bank_pair,sign-off,43.2,0,14.4,0,0,4015,"SIGNOFF PASS, commit 2660a9a"
