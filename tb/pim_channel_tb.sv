@@ -886,6 +886,53 @@ module pim_channel_tb;
       expect_err(0, "aborted long loop");
     endtask
 
+    // Drain boundary: with the last issue or an abort in cycle t, a strobe, an operand write and a
+    // program write in cycle t+8 meet DRAINING and are refused, the same in cycle t+9 meet IDLE
+    task drain_boundary(bit by_abort);
+      bit [11:0] words[$];
+      longint t;
+      string after;
+      after = "the last issue";
+      if (by_abort)
+        after = "an abort";
+      write_rows(20, 2);
+      words = '{instr(OP_MUL, 0, 1), instr(OP_NOP), instr(OP_NOP), instr(OP_NOP), instr(OP_NOP), instr(OP_NOP),
+                instr(OP_WB, 0, 0, 3'b001)};
+      load_program(words);
+      configure(6, 4, 0, by_abort ? 255 : 0);
+      start_run();
+      if (by_abort) begin
+        // strobes stop, then the abort ends the run without one
+        strobe_all(17);
+        idle(5);
+        mrw(REG_CTRL, 8'h02);
+      end else begin
+        strobe_all();
+      end
+      t = model.cyc - 1;
+      if (model.t_draining != t + 2 || model.t_idle != t + 10)
+        bench_fail($sformatf("model drains from cycle %0d to %0d after %s in cycle %0d", model.t_draining, model.t_idle,
+                             after, t));
+
+      tick_until(t + 8);
+      drv.step = 1;
+      drv.mrw_valid = 1;
+      drv.mrw_addr = REG_SHIFT;
+      drv.mrw_data = 8'h11;
+      write_chop(2, 20, 0, 1, random_256());
+      drv.step = 1;
+      drv.mrw_valid = 1;
+      drv.mrw_addr = REG_LOOP2_COUNT;
+      drv.mrw_data = 8'h5a;
+      write_chop(2, 21, 1, 0, random_256());
+      idle(4);
+      expect_err(7'h0f, {"requests in cycles t+8 and t+9 after ", after});
+      expect_reg(REG_SHIFT, 8'h04, {"program write in cycle t+8 after ", after});
+      expect_reg(REG_LOOP2_COUNT, 8'h5a, {"program write in cycle t+9 after ", after});
+      clear_err();
+      check_rows_by_wb('{20, 21});
+    endtask
+
     // Errors: every bit from its event, write-one-to-clear, the set that wins
     task test_errors();
       bit [11:0] words[$];
@@ -941,6 +988,10 @@ module pim_channel_tb;
       expect_err(7'h02, "program write while draining");
       expect_reg(REG_SHIFT, 8'h06, "program write when idle");
       clear_err();
+      drain_boundary(0);
+      drain_boundary(1);
+      load_program(words);
+      configure(8, 3);
 
       // an abort still issues the strobe of its own cycle; the next strobe is late
       issued_before = model.issued;
@@ -1657,11 +1708,14 @@ module pim_channel_tb;
       idle(200);
     endtask
 
-    // A core reset in each clk cycle of a ring read, and in every sixth cycle of a ring
-    // write. Before the stop has passed the request to the core (about 16 cycles) every
-    // fourth cycle is enough. A sweep ends once the response leaves before the reset.
+    // A core reset in each clk cycle of a ring transfer, in three sweeps: reads, writes, and
+    // both in turn with a passing frame in ring cycle r+8, where the response leaves when no
+    // reset comes. Before the stop has passed the request to the core (about 16 cycles) every
+    // fourth cycle is enough, and so is every third or fourth once the acknowledge has been
+    // seen (about 40). A sweep ends once the response leaves before the reset.
     task test_ring_xfer_reset();
       int id;
+      int next_id;
       int refused;
       int whole;
       int over;
@@ -1669,13 +1723,22 @@ module pim_channel_tb;
       start_up();
       refused = 0;
       whole = 0;
-      for (int pass = 0; pass < 2; pass++) begin
+      for (int pass = 0; pass < 3; pass++) begin
         over = 0;
-        for (int offset = 0; over < 3 && offset < 140; offset += (pass == 1 ? 6 : offset < 16 ? 4 : 1)) begin
+        for (int offset = 0; over < 3 && offset < 140;
+             offset += offset < 16 ? 4 : pass == 2 ? 3 : offset < 40 || pass == 0 ? 1 : 4) begin
           longint request_cycle;
+          longint request_ring;
+          bit write;
+          bit [6:0] addr;
+          write = pass == 1 || (pass == 2 && offset % 2 == 1);
+          addr = write ? REG_LOOP1_COUNT : REG_LOOP0_COUNT;
           mrw(REG_LOOP0_COUNT, 8'ha5);
-          id = ring_push(local_request(pass, pass == 0 ? REG_LOOP0_COUNT : REG_LOOP1_COUNT, 8'h3c));
-          while (ring_queue.size() != 0)
+          request_ring = model.rcyc + 1;
+          id = ring_push(local_request(write, addr, 8'h3c), request_ring);
+          if (pass == 2)
+            void'(ring_push(passing_frame(), request_ring + 6));
+          while (ring_queue.size() > (pass == 2 ? 1 : 0))
             tick();
           request_cycle = model.cyc;
           tick_until(request_cycle + offset);
@@ -1684,24 +1747,31 @@ module pim_channel_tb;
           core_reset(48);
           ring_wait(id);
           if (model.verbose > 0)
-            $display("offset %0d pass %0d: %s in ring cycle %0d, request at clk %0d, now %0d", offset, pass,
-                     model.status_of(id).name(), model.ring_done_rcyc[id], request_cycle, model.cyc);
+            $display("offset %0d pass %0d: %s in ring cycle %0d, request in %0d at clk %0d", offset, pass,
+                     model.status_of(id).name(), model.ring_done_rcyc[id], request_ring, request_cycle);
           if (model.status_of(id) == RING_REFUSED) begin
             refused++;
           end else if (model.status_of(id) == RING_DONE) begin
             whole++;
             data = model.ring_result[id];
-            if (pass == 0 && data != 8'ha5)
+            if (!write && data != 8'ha5)
               bench_fail($sformatf("read torn by a core reset at offset %0d: %02h", offset, data));
           end else begin
             bench_fail($sformatf("transfer with a core reset at offset %0d ended %s", offset,
                                  model.status_of(id).name()));
           end
+
+          // the next request right behind the response meets no stale acknowledge
+          if (pass == 2) begin
+            next_id = ring_push(local_request(0, REG_LOOP0_COUNT, 0));
+            ring_wait(next_id);
+          end
+
           while (!model.core_ok_for_ring())
             tick();
           idle(3);
           // a write never lands after the core reset
-          if (pass == 1)
+          if (write)
             expect_reg(REG_LOOP1_COUNT, 8'h00, "ring write across a core reset");
         end
         if (over < 3)
