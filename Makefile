@@ -107,10 +107,126 @@ $(LAYOUT_STAGES):
 # Project checks outside the sign-off command
 include checks/checks.mk
 
-# Sign-off of every level, partition first
-signoff: final
-	signoff run signoff/pim_bank_pair.toml -j $(THREADS)
-	signoff run signoff/pim_channel.toml -j $(THREADS)
+# Sign-off outputs of each level, where signoff run puts them
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+# Flat timing across the hierarchy
+# The top's netlist holds the partition as a module, and every copy gets the
+# partition's own parasitics. Both levels come from their sign-off runs, which
+# must have judged the layouts that the flow holds now. FLAT_SOURCE=flow takes
+# the flow's final netlists and extraction instead.
+include tools/flat.mk
+
+FLAT_SOURCE ?= signoff
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_KIT ?= $(BUILD)/kit
+FLAT_TOP ?= pim_channel
+FLAT_PARTITION ?= pim_bank_pair
+FLAT_COPIES ?= 8
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= $(call sdc_modes,$(FLAT_TOP))
+ifeq ($(FLAT_SOURCE),flow)
+FLAT_TOP_NETLIST ?= $(BUILD)/pim_channel/final.v
+FLAT_PARTITION_NETLIST ?= $(BUILD)/pim_bank_pair/eco.v
+FLAT_TOP_SPEF ?= $(BUILD)/pim_channel/final.spef
+FLAT_PARTITION_SPEF ?= $(BUILD)/pim_bank_pair/eco.spef
+FLAT_LAYOUTS ?=
+else
+FLAT_TOP_NETLIST ?= $(SIGNOFF_DIR)/pim_channel/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(SIGNOFF_DIR)/pim_bank_pair/layout/final.v
+FLAT_TOP_SPEF ?= $(SIGNOFF_DIR)/pim_channel/parasitics/%.spef
+FLAT_PARTITION_SPEF ?= $(SIGNOFF_DIR)/pim_bank_pair/parasitics/%.spef
+FLAT_LAYOUTS ?= $(SIGNOFF_DIR)/pim_bank_pair/layout/final.def=$(BUILD)/pim_bank_pair/eco.def \
+    $(SIGNOFF_DIR)/pim_channel/layout/final.def=$(BUILD)/pim_channel/final.def
+endif
+flat_role = $(patsubst SS,slow,$(patsubst TT,typical,$(patsubst FF,fast,$(1))))
+
+flat-timing: $(FLAT_KIT)/macro_libs.txt
+	@for pair in $(FLAT_LAYOUTS); do \
+	    judged=$${pair%%=*}; current=$${pair#*=}; \
+	    cmp -s $$judged $$current || { echo "FAIL flat-timing: $$judged is not the layout in $$current;" \
+	        "run sign-off again, or give FLAT_SOURCE=flow"; exit 1; }; \
+	done
+	$(call flat_timing,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_PARTITION_SPEF),$(FLAT_KIT),$(FLAT_DIR), \
+	    $(PYTHON) checks/flat_timing.py --dir $(FLAT_DIR) $(foreach mode,$(filter-out %.sdc,$(FLAT_MODES)),--mode $(mode)) \
+	    $(foreach corner,$(FLAT_CORNERS),--corner $(call flat_role,$(corner))) $(if $(FLAT_COPIES),--copies $(FLAT_COPIES)))
+
+# Views of the routed top for the logic die
+include tools/views.mk
+
+TOP_VIEWS := $(TOP_BUILD)/pim_channel.lef $(foreach role,slow typical fast,$(TOP_BUILD)/pim_channel_$(role).lib)
+
+$(TOP_BUILD)/views.sum: FORCE $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(PARTITION_LIBS)
+	$(call content_stamp,flow/pim_channel/views.tcl $(TOP_SETTINGS) $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef \
+	    $(PARTITION_LEF) $(PARTITION_LIBS) constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/views.sum
+	$(call top_view,SS,$(TOP_BUILD)/logs/views_slow.log)
+	$(call top_view,TT,$(TOP_BUILD)/logs/views_typical.log)
+	$(call top_view,FF,$(TOP_BUILD)/logs/views_fast.log)
+
+views-pim_channel: $(TOP_VIEWS)
+
+# Hand-off views of both levels
+# The parasitics are the sign-off run's where it judged the final layout, else
+# the flow's own extraction; the manifest says which.
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+# $(call handoff_level,LEVEL,FOLDER,GDS,NETLIST,DEF,SPEF)
+handoff_level = --file $(1) $(1).gds $(3) --file $(1) $(1).lef $(2)/$(1).lef \
+    $(foreach role,slow typical fast,--file $(1) $(1)_$(role).lib $(2)/$(1)_$(role).lib) \
+    --file $(1) $(1).v $(4) \
+    $(foreach sdc,$(wildcard constraints/$(1).*.sdc),--file $(1) $(notdir $(sdc)) $(sdc)) \
+    --spef $(1) $(SIGNOFF_DIR)/$(1) $(5) $(6)
+
+handoff: final-pim_bank_pair final-pim_channel views-pim_channel
+	$(PYTHON) flow/lib/handoff.py --out $(HANDOFF_DIR) \
+	    $(call handoff_level,pim_bank_pair,$(PAIR_BUILD),$(PAIR_BUILD)/eco.gds,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/eco.def,$(PAIR_BUILD)/eco.spef) \
+	    $(call handoff_level,pim_channel,$(TOP_BUILD),$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.v,$(TOP_BUILD)/final.def,$(TOP_BUILD)/final.spef)
+
+.PHONY: flat-timing views-pim_channel handoff
+
+# Sign-off of every level
+# Both levels are rebuilt to GDS, partition first, ECOs included. Then each
+# level gets one whole sign-off run at a time, and the project's own checks run
+# on the routed layouts and final netlists whatever the verdicts were. Only
+# SIGNOFF PASS at every level and a pass of every check sign the design off.
+# While the wiring is tested, SIGNOFF_ONLY narrows the runs to some groups,
+# SIGNOFF_BUILD= leaves the layouts as they stand and SIGNOFF_DIR moves the
+# runs' outputs.
+SIGNOFF_BUILD ?= final-pim_bank_pair final-pim_channel
+SIGNOFF_ONLY ?=
+SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing
+SIGNOFF_CHECK_INPUTS := CHECK_PARTITION_DEF=$(PAIR_BUILD)/eco.def CHECK_TOP_DEF=$(TOP_BUILD)/final.def \
+    CHECK_PARTITION_NETLIST=$(PAIR_BUILD)/eco.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v SIGNOFF_DIR=$(SIGNOFF_DIR)
+
+signoff:
+	@failed=0; built=1; summary=""; \
+	record() { summary="$$summary$$(printf '%-24s %s' "$$1" "$$2")\n"; }; \
+	for target in $(SIGNOFF_BUILD); do \
+	    echo "== $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then record $$target pass; \
+	    else record $$target FAIL; failed=1; built=0; break; fi; \
+	done; \
+	for level in $(LEVELS); do \
+	    if [ $$built = 0 ]; then record signoff-$$level "not run"; continue; fi; \
+	    echo "== signoff-$$level"; \
+	    mkdir -p $(SIGNOFF_DIR); \
+	    signoff run signoff/$$level.toml $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(SIGNOFF_DIR)/$$level \
+	        -j $(THREADS) 2>&1 | tee $(SIGNOFF_DIR)/$$level.log; \
+	    verdict=$$(tail -1 $(SIGNOFF_DIR)/$$level.log | sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p'); \
+	    record signoff-$$level "$${verdict:-FAIL, no verdict}"; \
+	    [ "$$verdict" = PASS ] || failed=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    if [ $$built = 0 ]; then record $$check "not run"; continue; fi; \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_INPUTS); then record $$check pass; \
+	    else record $$check FAIL; failed=1; fi; \
+	done; \
+	printf "\nSign-off steps\n$$summary"; \
+	if [ $$failed = 0 ]; then echo "make signoff: PASS, signed off"; else echo "make signoff: FAIL, not signed off"; fi; \
+	exit $$failed
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/synth.v $(BUILD)/$(level)/equiv) $(BUILD)/kit $(BUILD)/sim

@@ -1,0 +1,82 @@
+"""Collect the hand-off views of each level into one folder, with a manifest of their sources."""
+
+import argparse
+import csv
+import filecmp
+import hashlib
+import shutil
+import sys
+from pathlib import Path
+
+CORNERS = (("SS", "slow"), ("TT", "typical"), ("FF", "fast"))
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True, help="hand-off folder, emptied first")
+    parser.add_argument("--file", nargs=3, action="append", default=[], metavar=("LEVEL", "NAME", "SOURCE"),
+                        help="copy SOURCE to LEVEL/NAME")
+    parser.add_argument("--spef", nargs=4, action="append", default=[],
+                        metavar=("LEVEL", "SIGNOFF_DIR", "LAYOUT_DEF", "FLOW_SPEF"),
+                        help="parasitics of a level: the sign-off run's for each corner where that run "
+                             "judged LAYOUT_DEF, else the flow's own extraction")
+    return parser.parse_args()
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def parasitics(level, signoff_dir, layout_def, flow_spef):
+    """(name, source, note) for each SPEF of a level."""
+    signoff_dir = Path(signoff_dir)
+    judged = signoff_dir / "layout" / "final.def"
+    corner_files = [(role, signoff_dir / "parasitics" / f"{corner}.spef") for corner, role in CORNERS]
+    if judged.is_file() and Path(layout_def).is_file() and filecmp.cmp(judged, layout_def, shallow=False) \
+            and all(path.is_file() for _, path in corner_files):
+        return [(f"{level}_{role}.spef", path, f"sign-off extraction, {role} corner") for role, path in corner_files]
+    # ASAP7 has one set of extraction rules, so one file serves every corner.
+    return [(f"{level}.spef", Path(flow_spef), "the flow's extraction, every corner; the sign-off run judged "
+             "another layout or none")]
+
+
+def main():
+    arguments = parse_arguments()
+    out = Path(arguments.out)
+
+    items = [(level, name, Path(source), "") for level, name, source in arguments.file]
+    for level, signoff_dir, layout_def, flow_spef in arguments.spef:
+        items += [(level, name, source, note) for name, source, note
+                  in parasitics(level, signoff_dir, layout_def, flow_spef)]
+
+    missing = [str(source) for _, _, source, _ in items if not source.is_file() or source.stat().st_size == 0]
+    if missing:
+        for path in missing:
+            print(f"FAIL  hand-off source {path} is missing or empty")
+        print("handoff: FAIL")
+        return 1
+
+    if out.exists():
+        shutil.rmtree(out)
+    rows = []
+    for level, name, source, note in items:
+        target = out / level / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(source, target)
+        rows.append((f"{level}/{name}", str(source), target.stat().st_size, digest(target), note))
+        print(f"{level}/{name:<32} {source}")
+
+    with open(out / "manifest.csv", "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(("file", "source", "bytes", "sha256", "note"))
+        writer.writerows(rows)
+    print(f"handoff: {len(rows)} files in {out}, listed in {out / 'manifest.csv'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,11 @@
+# flat_case_top, functional mode (ps, fF)
+
+create_clock -name clk -period 938 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+set_input_delay -clock clk 100 [get_ports data_in]
+set_output_delay -clock clk 100 [get_ports data_out]
