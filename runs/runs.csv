@@ -21,3 +21,6 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 03-route-eco,pim_channel,routed,34.5,0,9.0,0,0,2131,"buffers at 4,434 ports, 4,096 of them in the band under the partitions"
 03-route-eco,pim_channel,ECO,47.2,0,11.4,0,0,2133,"partition delay buffers chosen again on extracted wires (all removed); sign-off trial passes slack and electrical"
 07-signoff-pass,pim_bank_pair,sign-off,43.2,0,14.4,0,0,4015,"SIGNOFF PASS, commit 2660a9a"
+04-power-grid,pim_channel,ECO,47.2,0,11.4,0,0,2133,"own drop analysis at 0.63 V: 1.15% VDD and 1.27% VSS against 3.80% and 4.26% in the trial; worst cells now port buffers of the south band"
+05-signoff,pim_channel,sign-off,57.1,0,9.8,0,118213,2133,"SIGNOFF FAIL: drc and lvs (GDS merge kept 30,022 of the partition's 491,262 instances; V6 arrays of the rails' stacks), record without a row"
+05-signoff,pim_channel,sign-off,52.2,0,10.2,0,0,2168,"SIGNOFF PASS after the merge fix and a V6 cut pitch of 0.08 um; drop 2.33% VDD, 2.19% VSS; recorded"

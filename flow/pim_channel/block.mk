@@ -2,10 +2,11 @@
 
 TOP_BUILD := $(BUILD)/pim_channel
 TOP_FLOW := flow/pim_channel
-TOP_SETTINGS := $(TOP_FLOW)/setup.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/report.tcl
+TOP_SETTINGS := $(TOP_FLOW)/setup.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/report.tcl $(PNR_TOP_SETTINGS)
 TOP_SCAN := $(TOP_FLOW)/scan.tcl flow/lib/scan.tcl
 PARTITION_LEF ?= $(BUILD)/pim_bank_pair/pim_bank_pair.lef
 PARTITION_LIB ?= $(BUILD)/pim_bank_pair/pim_bank_pair_slow.lib
+PARTITION_LIBS := $(foreach role,slow typical fast,$(BUILD)/pim_bank_pair/pim_bank_pair_$(role).lib)
 OPENROAD ?= openroad
 
 # Stage inputs, by content
@@ -24,16 +25,16 @@ $(TOP_BUILD)/placed.sum: FORCE $(TOP_BUILD)/pdn.odb
 	    $(TOP_FLOW)/reports.tcl $(TOP_SCAN) $(TOP_SETTINGS) $(TOP_BUILD)/pdn.odb \
 	    constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
 
-$(TOP_BUILD)/clock.sum: FORCE $(TOP_BUILD)/placed.odb
-	$(call content_stamp,$(TOP_FLOW)/clock.tcl $(TOP_SETTINGS) $(TOP_BUILD)/placed.odb \
-	    constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
+$(TOP_BUILD)/clock.sum: FORCE $(TOP_BUILD)/placed.odb $(PARTITION_LIBS)
+	$(call content_stamp,$(TOP_FLOW)/clock.tcl $(TOP_FLOW)/reports.tcl $(TOP_SETTINGS) $(TOP_BUILD)/placed.odb \
+	    $(PARTITION_LIBS) constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
 
 $(TOP_BUILD)/routed.sum: FORCE $(TOP_BUILD)/clock.odb
-	$(call content_stamp,$(TOP_FLOW)/route.tcl $(TOP_SETTINGS) $(TOP_BUILD)/clock.odb \
+	$(call content_stamp,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/reports.tcl $(TOP_SETTINGS) $(TOP_BUILD)/clock.odb \
 	    constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
 
 $(TOP_BUILD)/eco.sum: FORCE $(TOP_BUILD)/routed.odb
-	$(call content_stamp,$(TOP_FLOW)/eco.tcl $(TOP_SETTINGS) $(TOP_BUILD)/routed.odb \
+	$(call content_stamp,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/reports.tcl $(TOP_SETTINGS) $(TOP_BUILD)/routed.odb \
 	    constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
 
 # Stages
@@ -52,27 +53,48 @@ $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.def $(TOP_BUILD)/placed.v &: $(TOP_B
 $(TOP_BUILD)/clock.odb: $(TOP_BUILD)/clock.sum
 	$(call top_layout_stage,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/logs/clock.log)
 
-$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.v &: $(TOP_BUILD)/routed.sum
+$(TOP_BUILD)/routed.odb $(TOP_BUILD)/routed.def $(TOP_BUILD)/routed.v $(TOP_BUILD)/routed.spef &: $(TOP_BUILD)/routed.sum
 	$(call top_layout_stage,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/logs/route.log)
 
-$(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.def &: $(TOP_BUILD)/eco.sum
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: $(TOP_BUILD)/eco.sum
 	$(call top_layout_stage,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/logs/eco.log)
 
-# Picture of the placed top, drawn by the open layout viewer
-$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
+# GDS of the final DEF with the kit's cell layouts and the partition's own GDS
+# in place of their abstracts, streamed by the open layout viewer
+PARTITION_GDS ?= $(BUILD)/pim_bank_pair/eco.gds
+TOP_GDS_CELLS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PARTITION_GDS)
+TOP_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(shell cat $(MACRO_LEFS_LIST) 2>/dev/null) $(PARTITION_LEF)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/lib/gds.py $(TOP_FLOW)/merge_cells.py $(PARTITION_GDS) \
+    $(PARTITION_LEF) $(MACRO_LEFS_LIST)
+	$(PYTHON) flow/lib/gds.py --def $< --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_LEFS)) \
+	    $(addprefix --gds ,$(TOP_GDS_CELLS)) --out $(TOP_BUILD)/final_streamed.gds
+	$(PYTHON) $(TOP_FLOW)/merge_cells.py $(TOP_BUILD)/final_streamed.gds --out $@
+
+# Pictures of the placed and the final top, drawn by the open layout viewer
+$(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/picture.tcl
 	BUILD_DIR=$(abspath $(TOP_BUILD)) KIT_DIR=$(abspath $(BUILD)/kit) PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
-	    QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	    PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_$*.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/picture_$*.log; exit 1; }
+
+# The sign-off configuration keeps a copy of the bump feed points, which must
+# agree with the grid: power_sources.py --write renews it.
+power-sources-pim_channel: $(TOP_BUILD)/pdn.odb
+	$(PYTHON) $(TOP_FLOW)/power_sources.py --check
 
 .PHONY: floorplan-pim_channel place-pim_channel cts-pim_channel route-pim_channel eco-pim_channel
-floorplan-pim_channel: $(TOP_BUILD)/pdn.odb
+.PHONY: power-sources-pim_channel final-pim_channel
+floorplan-pim_channel: $(TOP_BUILD)/pdn.odb power-sources-pim_channel
 place-pim_channel: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
 cts-pim_channel: $(TOP_BUILD)/clock.odb
 route-pim_channel: $(TOP_BUILD)/routed.odb
-eco-pim_channel: $(TOP_BUILD)/eco.odb
+eco-pim_channel: $(TOP_BUILD)/final.odb
+final-pim_channel: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png power-sources-pim_channel
 
 floorplan: floorplan-pim_channel
 place: place-pim_channel
 cts: cts-pim_channel
 route: route-pim_channel
+final: final-pim_channel

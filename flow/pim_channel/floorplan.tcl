@@ -61,18 +61,21 @@ set strip_south [expr {$partition_y + $partition_height}]
 puts [format "floorplan: die %.3f x %.3f um, spine %.3f to %.3f um, strip from %.3f um" \
     $die_width $die_height $spine_west $spine_east $strip_south]
 
-# Plain channels and margins stay free of logic
-create_blockage -region [list 0 0 $spine_west $strip_south]
-create_blockage -region [list $spine_east 0 $die_width $strip_south]
+# Plain channels and side margins stay free of logic. The band below the
+# partitions holds the bank ports' buffers alone, which placement puts there.
+set partition_bottom_um [expr {$partition_y - $partition_halo}]
+create_blockage -region [list 0 $partition_bottom_um $spine_west $strip_south]
+create_blockage -region [list $spine_east $partition_bottom_um $die_width $strip_south]
 
-# Rows only in the spine and the strip
-# Rows below the partitions are cut back to the spine, and tapcell drops the
-# row pieces in the plain channels and side margins, which are narrower than
-# the least row width, so no tap stands where no logic may go.
+# Rows in the spine, the strip and the port band
+# Rows of the band below the partitions run from the first partition's west
+# edge to the last one's east edge. Elsewhere tapcell drops the row pieces in
+# the plain channels and side margins, which are narrower than the least row
+# width, so no tap stands where no logic may go.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set spine_row_start [expr {int(ceil(($spine_west + $partition_halo) * $dbu / $site_width)) * $site_width}]
-set spine_row_end [expr {int(floor(($spine_east - $partition_halo) * $dbu / $site_width)) * $site_width}]
-set partition_bottom [expr {round(($partition_y - $partition_halo) * $dbu)}]
+set band_start [expr {int(ceil([lindex $partition_x 0] * $dbu / $site_width)) * $site_width}]
+set band_end [expr {int(floor(([lindex $partition_x end] + $partition_width) * $dbu / $site_width)) * $site_width}]
+set partition_bottom [expr {round($partition_bottom_um * $dbu)}]
 foreach row [$block getRows] {
     if {[[$row getBBox] yMax] > $partition_bottom} {
         continue
@@ -82,8 +85,8 @@ foreach row [$block getRows] {
     set orient [$row getOrient]
     set y [lindex [$row getOrigin] 1]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $row_site $spine_row_start $y $orient HORIZONTAL \
-        [expr {($spine_row_end - $spine_row_start) / $site_width}] $site_width
+    odb::dbRow_create $block $name $row_site $band_start $y $orient HORIZONTAL \
+        [expr {($band_end - $band_start) / $site_width}] $site_width
 }
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -22,9 +22,10 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [ex
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 
-# The default via arrays above M6 break the cut spacing rules of the kit's deck.
+# The default via arrays from V6 up break the cut spacing rules of the kit's
+# deck, the V6 cuts of the rails' stacks to M7 among them.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -7,6 +7,7 @@ foreach script {readout_chain guides scan reports} {
 
 read_views
 read_db [file join $build_dir pdn.odb]
+tool_settings
 read_sdc $sdc_file
 set_wire_values
 set_dont_use $dont_use
@@ -16,20 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set partitions [get_partitions]
 
-# Partition budgets
-# The partition's own constraints take its bc_, sel_ and rst_n inputs at 0.6
-# of the period after the clock edge. Repairs here hold the top's side of
-# those legs to that share, whatever room the partition's view leaves behind
-# its pins. The check still takes off the pin's setup and the uncertainty, so
-# it is a little tighter than the share.
-set period [get_property [get_clocks clk] period]
-set budget_pins {}
-foreach inst $partitions {
-    foreach pattern $budget_inputs {
-        lappend budget_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ $pattern"]
-    }
-}
-set_max_delay [expr {$input_share * $period}] -to $budget_pins
+constrain_partition_legs
 
 # Readout chain
 foreach {side order} {west {0 1 2 3} east {7 6 5 4}} {
@@ -71,6 +59,45 @@ dict for {name count} [create_guides $regions $patterns strip $guide_max_fanout]
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 puts "place: scan chains of [stitch_top_chains $scan_chains scan_in scan_out] flops"
 remove_guides
+
+# Port buffers
+# Every input that reaches anything but one buffer or inverter, and every
+# output of a partition, gets a buffer of its own at the port, on the row
+# nearest to it. The port's net then stays as it is, so no repair takes the
+# buffer out. Each bank port sits straight below its partition pin, so its
+# buffer stands in the band under the partition, and both of its nets stay.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffered_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} {
+        continue
+    }
+    set pins [$net getITerms]
+    set partition_pin 0
+    foreach iterm $pins {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set partition_pin 1
+        }
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && !$partition_pin} {
+        continue
+    }
+    if {[llength $pins] == 1 && !$partition_pin \
+        && [regexp {^(BUF|INV|CKINV)} [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $row_height)}]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_buffer -net_name port_net
+    lappend buffered_ports [$bterm getName]
+}
+puts "place: [llength $buffered_ports] ports buffered"
+set_dont_touch [concat [get_nets -of_objects [get_ports $buffered_ports]] [bank_nets]]
 
 # Repair and legalization
 estimate_parasitics -placement

@@ -120,14 +120,16 @@ proc rebuild_readout_chain {register_pattern partitions gate_master} {
         set previous [lindex $ordered 0]
         set stages [expr {[llength $ordered] - 1}]
         for {set stage 1} {$stage <= $stages} {incr stage} {
-            set name "readout_chain_[$register getId]_$stage"
-            set inst [odb::dbInst_create $block $gate $name]
+            # Cells and nets get names of their own, because a netlist that
+            # gives one name to both can't be read back.
+            set name "[$register getId]_$stage"
+            set inst [odb::dbInst_create $block $gate readout_chain_$name]
             [$inst findITerm A] connect $previous
             [$inst findITerm B] connect [lindex $ordered $stage]
             if {$stage == $stages} {
                 set output $d_net
             } else {
-                set output [odb::dbNet_create $block $name]
+                set output [odb::dbNet_create $block readout_merge_$name]
             }
             [$inst findITerm Y] connect $output
             set previous $output

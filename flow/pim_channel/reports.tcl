@@ -113,3 +113,154 @@ proc report_strip_crossings {guide_file partitions strip_south path} {
     puts $channel [join $lines \n]
     close $channel
 }
+
+# Clock tree delay inside the partition, from its view's clock tree path arcs:
+# a dict of index and values (rising edge) for min and max
+proc clock_tree_path_table {lib_file} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} {
+        error "$lib_file has no clk pin"
+    }
+    set end [string first {pin(} $text [expr {$start + 1}]]
+    set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set table [dict create]
+    foreach side {min max} {
+        # \u007b and \u007d stand for the braces of the Liberty groups
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \u007b\s*values\("([^"]*)"\)} $side]
+        if {![regexp $pattern $pin_text -> template values]} {
+            error "$lib_file has no ${side}_clock_tree_path arc on clk"
+        }
+        set pattern [format {lu_table_template\(%s\) \u007b[^\u007d]*index_1\("([^"]*)"\)} $template]
+        if {![regexp $pattern $text -> index]} {
+            error "$lib_file has no template $template"
+        }
+        dict set table $side [list [split $index ,] [split $values ,]]
+    }
+    return $table
+}
+
+proc interpolate {index values x} {
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# Registers of the top that a port of the clock reaches, or that reach one,
+# through logic alone
+proc port_registers {clock} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {clk ring_clk rst_n ring_rst_n scan_en}} {
+            lappend inputs $port
+        }
+    }
+    set cells {}
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set cells [get_full_name $cell] 1
+    }
+    set registers {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $cells [get_full_name $cell]] && ![get_property $cell is_macro]} {
+            lappend registers [get_full_name $pin]
+        }
+    }
+    return $registers
+}
+
+# Mean clock arrival at the top's own registers in one corner, clock gates
+# and partitions aside, and the list of arrivals
+proc top_register_arrivals {corner} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        set arrival [pin_clock_arrival [get_full_name $pin] $corner]
+        if {$arrival ne ""} {
+            dict set arrivals [get_full_name $pin] $arrival
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Clock arrival at a partition's own registers: at its pin, plus the view's
+# internal delay at the pin's slew, midway between its earliest and latest
+# register. Returns pin arrival, slew and register arrival.
+proc partition_clock_arrival {inst corner} {
+    set pin "[$inst getName]/clk"
+    if {![dict exists $::clock_tree_tables $corner]} {
+        dict set ::clock_tree_tables $corner [clock_tree_path_table [dict get $::partition_libs $corner]]
+    }
+    set table [dict get $::clock_tree_tables $corner]
+    set arrival [pin_clock_arrival $pin $corner]
+    set slew [pin_slew $pin $corner]
+    set internal 0.0
+    foreach side {min max} {
+        lassign [dict get $table $side] index values
+        set internal [expr {$internal + [interpolate $index $values $slew] / 2.0}]
+    }
+    return [list $arrival $slew [expr {$arrival + $internal}]]
+}
+set clock_tree_tables [dict create]
+
+# Clock arrival at the top's registers, at the port registers and at the
+# partitions' own registers, with the worst clock-network slew, for every
+# corner loaded
+proc report_top_clock {stage slew_limit} {
+    set path [file join $::build_dir reports ${stage}_clock.rpt]
+    set lines {}
+    set network [clock_network_pins clk]
+    set port_pins [port_registers clk]
+    foreach corner [lmap scene [sta::scenes] {$scene name}] {
+        set arrivals [top_register_arrivals $corner]
+        set values [dict values $arrivals]
+        set top_mean [mean $values]
+        lappend lines [format "%s: top registers %d, mean %.1f ps, %.1f to %.1f" $corner [llength $values] \
+            $top_mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        set port_arrivals [lmap pin $port_pins {dict get $arrivals $pin}]
+        if {[llength $port_arrivals]} {
+            set low [tcl::mathfunc::min {*}$port_arrivals]
+            set high [tcl::mathfunc::max {*}$port_arrivals]
+            lappend lines [format "%s: port registers %d, %.1f to %.1f ps (%+.1f to %+.1f from the mean)" $corner \
+                [llength $port_arrivals] $low $high [expr {$low - $top_mean}] [expr {$high - $top_mean}]]
+        }
+        foreach inst [get_partitions] {
+            lassign [partition_clock_arrival $inst $corner] arrival slew registers
+            lappend lines [format "%s: %-22s pin %.1f ps, slew %.1f ps, registers %.1f ps (%+.1f from the top's mean)" \
+                $corner [$inst getName] $arrival $slew $registers [expr {$registers - $top_mean}]]
+        }
+        set worst 0.0
+        set worst_pin ""
+        set over 0
+        foreach pin $network {
+            set slew [pin_slew $pin $corner]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin
+            }
+            if {$slew > $slew_limit} {
+                incr over
+            }
+        }
+        lappend lines [format "%s: worst clock slew %.1f ps at %s, %d pins over %s ps" $corner $worst $worst_pin \
+            $over $slew_limit]
+    }
+    puts [join $lines \n]
+    set channel [open $path w]
+    puts $channel [join $lines \n]
+    close $channel
+}

@@ -19,11 +19,20 @@ set kit_dir [setting KIT_DIR [file join $root_dir build kit]]
 set partition_dir [file join $root_dir build pim_bank_pair]
 set partition_lef [setting PARTITION_LEF [file join $partition_dir pim_bank_pair.lef]]
 set partition_lib [setting PARTITION_LIB [file join $partition_dir pim_bank_pair_slow.lib]]
+set partition_libs [dict create slow $partition_lib \
+    typical [file join [file dirname $partition_lib] pim_bank_pair_typical.lib] \
+    fast [file join [file dirname $partition_lib] pim_bank_pair_fast.lib]]
 set netlist [file join $build_dir synth.v]
 set sdc_file [file join $root_dir constraints pim_channel.func.sdc]
 file mkdir [file join $build_dir reports]
 
-set_thread_count 4
+set_thread_count [setting THREADS 4]
+
+# Settings of the place-and-route tool's own, which the tool layer keeps
+proc tool_settings {} {}
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
 
 # Views
 set corner SS
@@ -38,6 +47,17 @@ proc read_views {} {
     read_lef $::partition_lef
     read_kit_timing $::corner
     read_liberty $::partition_lib
+}
+
+# Slow, typical and fast views in one session, from the clock tree on, so that hold is
+# repaired at the slow and fast corners together
+proc read_corner_views {} {
+    read_kit_views
+    read_lef $::partition_lef
+    read_kit_corners {SS TT FF}
+    dict for {role lib} $::partition_libs {
+        read_liberty -corner $role $lib
+    }
 }
 
 proc set_wire_values {} {
@@ -71,6 +91,40 @@ proc get_partitions {} {
         lappend instances [lindex $entry 1]
     }
     return $instances
+}
+
+# Nets between the bank ports and the partitions, on both sides of the port
+# buffers
+proc bank_nets {} {
+    set nets [get_nets -of_objects [get_ports {bank_rd_data* bank_wb_data*}]]
+    foreach inst [get_partitions] {
+        lappend nets {*}[get_nets -of_objects \
+            [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ rd_data* || name =~ wb_data*"]]
+    }
+    return $nets
+}
+
+# Broadcast leg budgets
+# The partition's own constraints take its bc_, sel_ and rst_n inputs at 0.6
+# of the period after the clock edge. Every stage holds the top's side of
+# those legs to that share, whatever room the partition's view leaves behind
+# its pins. The budget counts from the launching register's clock pin, so no
+# clock latency enters it: the view puts the partition's pin one internal
+# insertion delay ahead of its registers, which would otherwise come off the
+# leg. The check still takes off the pin's setup, so it is a little tighter
+# than the share.
+set budget_inputs {bc_* sel_* rst_n}
+set input_share 0.6
+
+proc constrain_partition_legs {} {
+    set period [get_property [get_clocks clk] period]
+    set pins {}
+    foreach inst [get_partitions] {
+        foreach pattern $::budget_inputs {
+            lappend pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ $pattern"]
+        }
+    }
+    set_max_delay [expr {$::input_share * $period}] -ignore_clock_latency -to $pins
 }
 
 # Floorplan
@@ -131,8 +185,7 @@ set clock_layers M4-M7
 set place_density 0.62
 set readout_chain_cell OR2x2_ASAP7_75t_R
 set max_wire_length 120
-set budget_inputs {bc_* sel_* rst_n}
-set input_share 0.6
+set port_buffer_cell BUFx4f_ASAP7_75t_L
 
 # Placement guides by instance name
 set spine_south_cells {u_command_port.* u_register_file.* u_instr_buffer.* u_sequencer.* u_aligner.*
@@ -144,11 +197,36 @@ set spine_split 0.55
 set guide_max_fanout 16
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+# LVT buffers keep the edges sharp along the 380 um strip at the slow corner.
+# The tree builder takes each partition's internal delay from its view, so a
+# bound on skew balances the partitions' registers against the top's. The
+# sign-off limit on clock-pin slew is 60 ps at the typical corner, and the
+# tree aims below it at the slow one.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_path_slew 50
+set clock_sink_slew 60
+set clock_max_skew 30
+set clock_slew_limit 60
+# A partition whose registers the tree clocks earlier than the top's by more
+# than clock_balance_ps gets one of these buffers in front of its clock pin.
+set clock_balance_ps 5
+set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# On extracted wires the ECO picks again, among more cells, for the best slack
+# at the partition's bank ports.
+set eco_clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set eco_clock_delay_pairs {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set setup_margin 15
 set hold_margin 10
 
 # Routing
+# Repairs on routed wires keep a tenth of each slew limit in hand for the
+# difference between the router's extraction and sign-off's.
+set route_setup_margin 10
+set slew_margin 10
+set eco_hold_margin 5
 # Fillers of each threshold flavor in use, since a row's wells follow its cells
 set fill_cells {}
 foreach flavor {R L} {

@@ -28,9 +28,10 @@ routed database was replaced by later runs, so the leaf buffers' own current
 was not read.
 
 The new tree drives each partition pin from an LVT leaf buffer of its own
-(``BUFx12f`` or ``BUFx16f``), with edges of 24 to 34 ps at the slow corner,
-and the fix is therefore in the tree and its placement. The mesh stays as it
-was. On the final layout the same analysis
+(``BUFx6f`` or ``BUFx8``, about 3 um from the pin), with edges of 12 to 14 ps
+at the slow corner, and the fix is therefore in the tree and its placement.
+The mesh stays as it was, but for the cut pitch of the rails' via stacks (see
+*Whole sign-off of the top*). On the final layout the same analysis
 reads:
 
 .. list-table::
@@ -50,13 +51,17 @@ reads:
      - port buffers in the band under the partitions (0.98%)
    * - Final top, typical corner, 0.7 V
      - 0.93%
-     - 1.03%
+     - 1.14%
      - port buffers in the band under the partitions
 
 The worst nodes of the final top are the partitions themselves, which the
 analysis feeds at one point each, and then the port buffers of the south band,
 the farthest rows from the feed points. The strip's bottom row reads 0.73% at
 0.63 V. These figures rest on the plan's
-31 mW a partition and the analysis tool's own layer resistances. Sign-off
-measures the drop with the workload's power and the partitions' own power
-figures, in its whole run.
+31 mW a partition and the analysis tool's own layer resistances.
+
+Sign-off measures the drop with the kit's resistances, the workload's power
+and the partition's own figure of 32.18 mW, and reads 2.33% on VDD and 2.19%
+on VSS, again at the partitions' nodes. That passes the top's share of 2.5%
+with 0.17 points to spare, so a partition that draws much more than its
+present figure would need wider M8 and M9 straps or more bumps.
