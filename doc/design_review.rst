@@ -33,7 +33,7 @@ First round
      - At 16 lanes the upper bytes reach their accumulators in cycle 5, only half the holding row fills, and the figure is 0.5
      - medium
      - 32 accumulators at any lane count; 32 lanes built (see *Runs* for the first synthesis count)
-     - ``latency``, first synthesis run record
+     - ``latency``; the partition's run record of its first synthesis (runs, partition 01)
    * - DR-4
      - A program of 32 steps receives 31 strobes; the run never ends and later writes are dropped until a core reset; a loop count of zero can wrap to the maximum
      - medium
@@ -48,7 +48,7 @@ First round
      - With a broadcast register in the middle of each half, the strip above partition 3 carries the readout chain and both legs, about 600 wires against about 600 tracks
      - medium
      - Broadcast register pair at the spine's north end with one tapped bus each way; about 470 wires in a 24 um strip
-     - Placed top timing and the strip's global-route congestion, in the top's placement run record
+     - The top's placement run record (runs, top 01): far legs at 381.6 ps against 563 ps, 470 nets across the widest cut of the strip, no overflow
    * - DR-7
      - The ring reads 0b001, a stray step sets bit 1, and a clear-all write removes both
      - low
@@ -65,7 +65,7 @@ Lesser findings
    * - Finding and fix
      - Covered by
    * - Reset synchronizers need asynchronous-clear flops, which have no scan twin; they and the first stages of crossing synchronizers stay off the chains
-     - Scan shift simulation, ``crossings`` check of the sign-off command
+     - Scan shift simulation (``make check-scan``), ``crossings`` check of the sign-off command
    * - A run started while a half-row write is still in the broadcast pipeline would meet it at the macros; a start within 3 cycles of an accepted write is refused with ``ERR.START_EARLY``
      - ``opwrite``
    * - The throughput figure counts both the first and the last cycle
@@ -75,9 +75,9 @@ Lesser findings
    * - The instruction buffer and the program registers are locked during a run, because the program must not change while it is replayed
      - ``errors``
    * - Each partition needs hold buffers on about 290 macro inputs, and the lanes may reach 25,000 instances, so the outline follows the first synthesis count
-     - Partition floorplan run record
+     - The partition's clock-tree and routing run records (runs, partition 03 and 04): about 1,600 hold buffers fitted beside the macros
    * - The spine is the top's logic region, not a plain channel; the channel-width check names it as an exemption
-     - Floorplan check
+     - Floorplan check (``checks/floorplan.py``)
 
 Second round
 ------------
