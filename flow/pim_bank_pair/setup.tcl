@@ -14,7 +14,8 @@ set kit_dir [setting_from_env KIT_DIR build/kit]
 set netlist [setting_from_env NETLIST $build_dir/synth.v]
 set sdc_func [setting_from_env SDC_FUNC constraints/$block.func.sdc]
 
-set_thread_count [setting_from_env THREADS 8]
+# Pinned, because the tools repeat a result exactly only at one thread count
+set_thread_count 8
 
 foreach library {kit rc report scan} {
     source [file join [file dirname [info script]] .. lib $library.tcl]

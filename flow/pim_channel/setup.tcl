@@ -26,7 +26,8 @@ set netlist [file join $build_dir synth.v]
 set sdc_file [file join $root_dir constraints pim_channel.func.sdc]
 file mkdir [file join $build_dir reports]
 
-set_thread_count [setting THREADS 4]
+# Pinned, because the tools repeat a result exactly only at one thread count
+set_thread_count 4
 
 # Settings of the place-and-route tool's own, which the tool layer keeps
 proc tool_settings {} {}
