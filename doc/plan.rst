@@ -226,19 +226,19 @@ whole north edge above the partitions.
    * - Core
      - 1.08 um inside the die
    * - Partitions
-     - 78.084 by 108.540 um, 6.48 um above the south edge
+     - 78.084 by 108.810 um, 6.48 um above the south edge
    * - Plain channels
      - 10.044 um (18 rows of sites)
    * - Spine
      - 70.092 um, from x = 347.652 to 417.744 um
    * - North strip
-     - 24.03 um, from y = 115.02 um
+     - 24.03 um, from y = 115.29 um
 
 The die follows from the partition: 8 x 78.084 + 6 x 10.044 + 70.092 =
 755.0 um of partitions, channels and spine, with 5.2 um at the west end and
 4.9 um at the east end for the core margin and the end rows, gives 765 um.
-In height, 6.48 um below the partitions, 108.54 um of partition and the
-24.03 um strip with the margins give 139.3 um.
+In height, 6.48 um below the partitions, 108.81 um of partition and the
+24.03 um strip give 139.32 um.
 
 Pins
 ~~~~
@@ -272,13 +272,15 @@ its scan twin, because the layout swaps them in after the floorplan:
    * - Core at 52% starting utilization
      - 3,440 / 0.52 + 1,445 = 8,060 um2
    * - Core
-     - 75.924 by 106.380 um
+     - 75.924 by 106.650 um (8,097 um2)
    * - Die (1.08 um margin)
-     - 78.084 by 108.540 um
+     - 78.084 by 108.810 um (8,496 um2)
 
 The width is set by the south pins rather than by the area: 512 pins at
 three M5 tracks (0.144 um) need 73.7 um. The height then follows from the
-area, so the partition is a little shorter than the plan's 122 um.
+area, so the partition is a little shorter than the plan's 122 um. A gap
+of 0.48 um between the stacked macros, which lets the router reach the
+lowest pin of each upper macro, adds one row (0.27 um) to the height.
 
 Macros are placed at the north end of the partition: two stacked against
 the west edge and mirrored so their pins face east, two against the east
