@@ -24,3 +24,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 04-power-grid,pim_channel,ECO,47.2,0,11.4,0,0,2133,"own drop analysis at 0.63 V: 1.15% VDD and 1.27% VSS against 3.80% and 4.26% in the trial; worst cells now port buffers of the south band"
 05-signoff,pim_channel,sign-off,57.1,0,9.8,0,118213,2133,"SIGNOFF FAIL: drc and lvs (GDS merge kept 30,022 of the partition's 491,262 instances; V6 arrays of the rails' stacks), record without a row"
 05-signoff,pim_channel,sign-off,52.2,0,10.2,0,0,2168,"SIGNOFF PASS after the merge fix and a V6 cut pitch of 0.08 um; drop 2.33% VDD, 2.19% VSS; recorded"
+06-make-signoff,pim_channel,sign-off,52.2,0,10.2,0,0,2168,"make signoff from a clean clone at f5302ac: PASS at both levels; flat timing -0.9 ps (func, SS)"
