@@ -49,8 +49,9 @@ which the sign-off command's timer lacks. With that model off, the same
 session reads +43.1 ps, and OpenSTA on the same inputs reads +43.2 ps, as the
 partition's own sign-off does. The partition's own flow timing in the layout
 tool read +31.9 ps on its own extraction, so the flat context costs a further
-32 ps on this path that we have not traced. Flat hold at FF is 9 ps below the
-partition's own figure, inside the margin that the closing notes expect.
+32 ps on this path that we have not traced. Flat hold at FF is +5.4 ps, 9 ps
+below the partition's own +14.4 ps, so the partition's hold margin is thinner
+in context than alone.
 
 Next: more setup margin on the partition's accumulate paths by an ECO, then
 both levels' sign-off again.
