@@ -28,3 +28,13 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline frozen with the RTL: die 78.084 x 108.810 um
+[[goal]]
+figure = "die_area_um2"
+max = 8496.5
+
+# Sustained multiply-accumulate run: one column per cycle
+[[goal]]
+figure = "bench_columns_per_cycle"
+min = 1.0

@@ -67,3 +67,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_columns_per_cycle"
 min = 1.0
+
+# Outline frozen with the RTL: die 765.072 x 139.320 um
+[[goal]]
+figure = "die_area_um2"
+max = 106590.0
