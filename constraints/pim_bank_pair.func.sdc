@@ -25,6 +25,9 @@ if {![info exists ::skip_driving_cells] || !$::skip_driving_cells} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
+# Each output leaves the partition with a sharp edge at its 4 fF load, so that the top's wire
+# beyond the pin and the view's slew at that load keep far inside the 320 ps cell limit
+set_max_transition 120 [all_outputs]
 
 # Port budgets from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl

@@ -26,7 +26,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -28,15 +28,24 @@ foreach inst [$block_db getInsts] {
 }
 set core_area [expr {$cell_area / $core_utilization + $macro_area}]
 
-# The south edge must hold every bank pin at its pitch
+# The outline was frozen with the RTL (die 78.084 x 108.810 um). The netlist's need at the
+# planned utilization is only reported, and a netlist that needs more than the frozen core stops
+# the stage.
 set south_span [expr {[llength [get_ports {rd_data[*] wb_data[*]}]] * $south_pin_tracks * $pin_track_pitch}]
-set core_width [expr {max(sqrt($core_area / $core_aspect), $south_span + 2.0 * $core_margin)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+if {$core_width < $south_span + 2.0 * $core_margin} {
+    error [format "the frozen core is %.3f um wide, and the south pins need %.3f um" $core_width \
+        [expr {$south_span + 2.0 * $core_margin}]]
+}
+if {$core_width * $core_height < $core_area} {
+    error [format "the netlist needs %.1f um2 of core at %.2f utilization, and the frozen core has %.1f um2" \
+        $core_area $core_utilization [expr {$core_width * $core_height}]]
+}
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core needed %.1f um2, frozen core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

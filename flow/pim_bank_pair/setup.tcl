@@ -25,6 +25,9 @@ foreach library {kit rc report scan} {
 set core_utilization 0.52
 set core_aspect [expr {122.0 / 80.0}]
 set core_margin 1.08
+# The outline frozen with the RTL: core 75.924 x 106.650 um, die 78.084 x 108.810 um
+set frozen_core_width 75.924
+set frozen_core_height 106.650
 set row_height 0.27
 set site_width 0.054
 set site asap7sc7p5t
@@ -95,10 +98,11 @@ set clock_path_slew 50
 set clock_max_skew 30
 set clock_slew_limit 60
 
-# Repair behind the tree. Setup keeps some slack for routing. The macros' 50 ps hold on every
-# input is met with buffers, and the hold margin covers routing and the few ps that flat timing
-# at the top reads worse.
-set setup_margin 20
+# Repair behind the tree. In flat timing at the top the timer adds about 10 ps to each of up to
+# four full adders in an accumulator's sign-extension carry chain, by copy, so every path keeps
+# 45 ps past routing. The macros' 50 ps hold on every input is met with buffers, and the hold
+# margin covers routing and the few ps that flat timing at the top reads worse.
+set setup_margin 60
 set hold_margin 15
 
 # Routing
@@ -107,7 +111,7 @@ set hold_margin 15
 set route_signal_layers M2-M6
 set route_clock_layers M4-M6
 set route_adjustment 0.25
-set route_setup_margin 10
+set route_setup_margin 50
 set route_setup_floor -47
 
 # Repairs on routed wires keep a tenth of each slew limit in hand for the difference between
@@ -115,5 +119,6 @@ set route_setup_floor -47
 set slew_margin 10
 set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
-# ECO on the routed database, which mends only the ends that miss
+# ECO on the routed database, which mends only the ends that miss, setup with the flat margin
 set eco_hold_margin 5
+set eco_setup_margin 45
