@@ -24,3 +24,14 @@ define flat_timing
 	$(8) || failed=1; \
 	exit $$failed
 endef
+
+# Trace of one path of the partition, in flat timing (every copy) and in the partition alone
+# $(call flat_trace,CONTEXT,CORNER,SIDE,FROM,TO,NETLISTS,TOP_SPEF,PARTITION_SPEF,SDC,REPORT)
+define flat_trace
+	@mkdir -p $(dir $(10))
+	KIT_DIR=$(FLAT_KIT) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) TRACE_CONTEXT=$(1) TRACE_CORNER=$(2) \
+	    TRACE_SIDE=$(3) TRACE_FROM='$(4)' TRACE_TO='$(5)' TRACE_NETLISTS="$(strip $(6))" TRACE_TOP_SPEF="$(strip $(7))" \
+	    TRACE_PARTITION_SPEF=$(strip $(8)) TRACE_SDC=$(strip $(9)) TRACE_REPORT=$(strip $(10)) THREADS=$(THREADS) \
+	    $(PNR) -exit tools/flat_trace.tcl > $(basename $(10)).log 2>&1 || { tail -20 $(basename $(10)).log; exit 1; }
+	@head -3 $(10)
+endef
