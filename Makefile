@@ -298,3 +298,16 @@ ci-tests:
 	$(PYTHON) -m pytest -q tests
 
 .PHONY: ci ci-tests $(CI_STEPS)
+
+# Trace of one partition path in flat timing and alone, from the sign-off runs' layouts
+TRACE_CORNER ?= SS
+TRACE_SIDE ?= max
+TRACE_FROM ?= gen_lane[19].u_lane.product[0]$$_DFF_P_/CLK
+TRACE_TO ?= gen_lane[19].u_lane.accumulator[31]$$_SDFF_PP0_/D
+TRACE_DIR ?= $(FLAT_DIR)/trace
+flat-trace: $(FLAT_KIT)/macro_libs.txt
+	$(call flat_trace,partition,$(TRACE_CORNER),$(TRACE_SIDE),$(TRACE_FROM),$(TRACE_TO),$(FLAT_PARTITION_NETLIST), \
+	    ,$(subst %,$(TRACE_CORNER),$(FLAT_PARTITION_SPEF)),constraints/$(FLAT_PARTITION).func.sdc,$(TRACE_DIR)/partition_$(TRACE_CORNER).rpt)
+	$(call flat_trace,flat,$(TRACE_CORNER),$(TRACE_SIDE),$(TRACE_FROM),$(TRACE_TO),$(FLAT_TOP_NETLIST) $(FLAT_PARTITION_NETLIST), \
+	    $(subst %,$(TRACE_CORNER),$(FLAT_TOP_SPEF)),$(subst %,$(TRACE_CORNER),$(FLAT_PARTITION_SPEF)),constraints/$(FLAT_TOP).func.sdc,$(TRACE_DIR)/flat_$(TRACE_CORNER).rpt)
+.PHONY: flat-trace
