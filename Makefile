@@ -151,6 +151,16 @@ flat-timing: $(FLAT_KIT)/macro_libs.txt
 	    $(PYTHON) checks/flat_timing.py --dir $(FLAT_DIR) $(foreach mode,$(filter-out %.sdc,$(FLAT_MODES)),--mode $(mode)) \
 	    $(foreach corner,$(FLAT_CORNERS),--corner $(call flat_role,$(corner))) $(if $(FLAT_COPIES),--copies $(FLAT_COPIES)))
 
+# Boundary paths of each partition port group, flat against the partition's views. Run after
+# flat-timing, whose reports it reads.
+FLAT_VIEW_LIB ?= $(BUILD)/pim_bank_pair/pim_bank_pair_%.lib
+view-compare: $(FLAT_KIT)/macro_libs.txt
+	$(call view_timing,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_VIEW_LIB),$(FLAT_KIT),$(FLAT_DIR))
+	$(PYTHON) checks/view_compare.py --dir $(FLAT_DIR) $(foreach mode,$(filter-out %.sdc,$(FLAT_MODES)),--mode $(mode)) \
+	    $(foreach corner,$(FLAT_CORNERS),--corner $(call flat_role,$(corner))) | tee $(FLAT_DIR)/view_compare.txt
+
+.PHONY: view-compare
+
 # Views of the routed top for the logic die
 include tools/views.mk
 

@@ -20,6 +20,8 @@ set sdc [setting FLAT_SDC]
 set corner [setting FLAT_CORNER]
 set report_path [setting FLAT_REPORT]
 set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 5}]
+# With a view, each copy is timed from the partition's Liberty model in place of its netlist
+set view [expr {[info exists ::env(FLAT_VIEW)] ? [string trim $::env(FLAT_VIEW)] : ""}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 set role [dict get {SS slow TT typical FF fast} $corner]
@@ -65,7 +67,9 @@ proc run_quiet {what command} {
 note "flat timing of $top, mode $mode, corner $corner"
 
 # Inputs
-foreach path [concat $netlists [list $sdc $top_spef $partition_spef]] {
+set inputs_needed [concat $netlists [list $sdc $top_spef]]
+lappend inputs_needed [expr {$view eq "" ? $partition_spef : $view}]
+foreach path $inputs_needed {
     if {![file readable $path] || [file size $path] == 0} {
         fault "input $path is missing or empty"
     } else {
@@ -77,7 +81,7 @@ finish
 # Libraries and netlists
 # No LEF is read, so the design links from Liberty, and the partition links
 # from its netlist as a module of the hierarchy.
-foreach library [concat [kit_cell_liberty $corner {R L SL}] [kit_list macro_libs.txt]] {
+foreach library [concat [kit_cell_liberty $corner {R L SL}] [kit_list macro_libs.txt] $view] {
     read_liberty $library
 }
 foreach netlist $netlists {
@@ -94,8 +98,10 @@ if {![llength $copies]} {
     fault "$top holds no instance of $partition"
 }
 foreach copy $copies {
-    if {![get_property $copy is_hierarchical]} {
+    if {$view eq "" && ![get_property $copy is_hierarchical]} {
         fault "[get_full_name $copy] links to no netlist of $partition"
+    } elseif {$view ne "" && [get_property $copy is_hierarchical]} {
+        fault "[get_full_name $copy] links to a netlist, not to the view $view"
     }
 }
 finish
@@ -118,8 +124,10 @@ finish
 # The top's file covers its own nets up to the partitions' pins, each
 # partition's file the nets inside one copy.
 run_quiet "top parasitics" [list read_spef $top_spef]
-foreach copy $copies {
-    run_quiet "parasitics of [get_full_name $copy]" [list read_spef -path [get_full_name $copy] $partition_spef]
+if {$view eq ""} {
+    foreach copy $copies {
+        run_quiet "parasitics of [get_full_name $copy]" [list read_spef -path [get_full_name $copy] $partition_spef]
+    }
 }
 finish
 
@@ -213,6 +221,22 @@ foreach side {max min} {
     dict set boundary $side [ns $worst]
 }
 
+# Worst path through each port group of the partitions, both ways
+set port_groups {rd_data* wb_data* bc_* sel_* rst_n ro_data* scan_in* scan_out*}
+foreach group $port_groups {
+    set pins [get_pins -quiet -of_objects $copies -filter "lib_pin_name =~ $group"]
+    if {![llength $pins]} {
+        set pins [get_pins -quiet [lmap copy $copies {string cat [string map {[ \\[ ] \\]} [get_full_name $copy]] / $group}]]
+    }
+    set line [format "  port group %-10s" $group]
+    foreach side {max min} {
+        set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+        set slack [expr {[llength $ends] ? [ns [get_property [lindex $ends 0] slack]] : "none"}]
+        append line [format " %s %s" [dict get {max setup min hold} $side] $slack]
+    }
+    note $line
+}
+
 # Reports
 proc report_section {title command} {
     with_output_to_variable text $command
@@ -239,8 +263,8 @@ foreach {name value} [list setup $setup_wns hold $hold_wns "boundary setup" [dic
         fault "$name slack $value ns is negative"
     }
 }
-note [format "flat %s: setup %s ns, tns %s ns, hold %s ns, tns %s ns, boundary setup %s ns, boundary hold %s ns, %d copies, %s" \
-    $label $setup_wns $setup_tns $hold_wns $hold_tns [dict get $boundary max] [dict get $boundary min] \
+note [format "%s %s: setup %s ns, tns %s ns, hold %s ns, tns %s ns, boundary setup %s ns, boundary hold %s ns, %d copies, %s" \
+    [expr {$view eq "" ? "flat" : "view"}] $label $setup_wns $setup_tns $hold_wns $hold_tns [dict get $boundary max] [dict get $boundary min] \
     [llength $copies] [expr {[llength $faults] ? "FAIL" : "PASS"}]]
 close $report
 exit [expr {[llength $faults] ? 1 : 0}]
