@@ -3,7 +3,7 @@
 PAIR := pim_bank_pair
 PAIR_BUILD := $(BUILD)/$(PAIR)
 PAIR_FLOW := flow/$(PAIR)
-PAIR_COMMON := $(wildcard flow/lib/*.tcl) $(PAIR_FLOW)/setup.tcl $(MACRO_LEFS_LIST) $(MACRO_LIBS_LIST)
+PAIR_COMMON := $(foreach library,kit rc report scan,flow/lib/$(library).tcl) $(PAIR_FLOW)/setup.tcl $(MACRO_LEFS_LIST) $(MACRO_LIBS_LIST)
 
 # Stage stamps follow the content of each stage's scripts and settings
 $(PAIR_BUILD)/floorplan.sum: FORCE
