@@ -63,6 +63,31 @@ scheme = "qualified"
 from = ["u_ring_stop.held_*", "u_ring_target.read_data*"]
 reason = "held request fields and read data stay still while the handshake that the synchronized request and acknowledge qualify is in progress"
 
+# Planted faults, each to be caught by the bench run that covers its hazard
+[[fault]]
+patch = "tests/cases/fault_wb_gap_short_flag.patch"
+fails = "bench:run/test=dr_cases,seed=1"
+
+[[fault]]
+patch = "tests/cases/fault_wb_gap_short_mul.patch"
+fails = "bench:run/test=dr_cases,seed=1"
+
+[[fault]]
+patch = "tests/cases/fault_broadcast_late.patch"
+fails = "bench:run/test=latency,seed=1"
+
+[[fault]]
+patch = "tests/cases/fault_chop_row_half.patch"
+fails = "bench:run/test=opwrite,seed=1"
+
+[[fault]]
+patch = "tests/cases/fault_slice_swap.patch"
+fails = "bench:run/test=readout,seed=1"
+
+[[fault]]
+patch = "tests/cases/fault_ring_take_in_reset.patch"
+fails = "bench:run/test=core_reset,seed=1"
+
 # Bump feed points of the top's M9 mesh (layer, x, y in um), one bump a 40 um
 # pitch over each M9 strap under its pad. This table is generated: the grid step
 # writes it and flow/pim_channel/power_sources.py copies it here.
