@@ -23,12 +23,12 @@ First round
      - ``MUL r0, MAC r1 .. MAC r7, WB`` with back-to-back strobes: the last sum is ready four cycles after its column, so the row cannot leave in the ``WB``'s own slot and each pass costs 10 cycles for 8 columns (0.80)
      - high
      - A 256-bit holding row, loaded by the requantizer when a sum closes; ``WB`` drives it in its own slot and must trail the close, else ``ERR.WB_EARLY``
-     - ``workload`` (prints ``columns_per_cycle``), ``dr_cases``
+     - ``workload`` (prints ``columns_per_cycle``), ``dr_cases``; the planted faults ``fault_wb_gap_short_flag`` and ``fault_wb_gap_short_mul`` fail ``dr_cases``
    * - DR-2
      - Both resets asserted, ring released first, the ring writes ``SHIFT`` while the core is in reset; the core leaves reset with 0 and the first write-back uses it
      - high
      - All configuration and status live in the core domain; a ring access while the core is in reset completes at once, refused
-     - ``core_reset``
+     - ``core_reset``; the planted fault ``fault_ring_take_in_reset`` fails it
    * - DR-3
      - At 16 lanes the upper bytes reach their accumulators in cycle 5, only half the holding row fills, and the figure is 0.5
      - medium
@@ -95,7 +95,7 @@ Second round
      - A write-back at the minimum gap after a close flag: the close flag's sum is final a cycle later than a sum closed by the next ``MUL``, so one five-step rule sends the previous row without an error
      - high
      - The gap counts from the closing step: six cycles after a close flag, five after a closing ``MUL``; the error check uses the same rule, and the requantizer takes one cycle
-     - ``dr_cases``
+     - ``dr_cases``; the planted fault ``fault_wb_gap_short_flag`` fails it
    * - R2-2
      - A run whose strobes have stopped is aborted; an abort that waits for the next step boundary never ends it
      - medium
