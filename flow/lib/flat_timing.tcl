@@ -224,9 +224,9 @@ foreach side {max min} {
 # Worst path through each port group of the partitions, both ways
 set port_groups {rd_data* wb_data* bc_* sel_* rst_n ro_data* scan_in* scan_out*}
 foreach group $port_groups {
-    set pins [get_pins -quiet -of_objects $copies -filter "lib_pin_name =~ $group"]
+    set pins [get_pins -quiet [lmap copy $copies {string cat [string map {[ \\[ ] \\]} [get_full_name $copy]] / $group}]]
     if {![llength $pins]} {
-        set pins [get_pins -quiet [lmap copy $copies {string cat [string map {[ \\[ ] \\]} [get_full_name $copy]] / $group}]]
+        continue
     }
     set line [format "  port group %-10s" $group]
     foreach side {max min} {
