@@ -38,7 +38,15 @@ $(BUILD)/kit/inputs.sum: FORCE
 $(MACRO_LIBS_LIST) $(MACRO_LEFS_LIST) &: $(BUILD)/kit/inputs.sum
 	$(PYTHON) flow/kit/macros.py --platform $(KIT_DIR) --out $(BUILD)/kit
 
-kit: $(MACRO_LIBS_LIST) $(MACRO_LEFS_LIST)
+# Sequential views for our own timing sessions
+$(BUILD)/kit/liberty.sum: FORCE
+	$(call content_stamp,flow/kit/clock_gate_arcs.py $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_*.lib),$(KIT_DIR))
+
+$(BUILD)/kit/liberty/done: $(BUILD)/kit/liberty.sum
+	$(PYTHON) flow/kit/clock_gate_arcs.py --platform $(KIT_DIR) --out $(BUILD)/kit/liberty
+	@touch $@
+
+kit: $(MACRO_LIBS_LIST) $(MACRO_LEFS_LIST) $(BUILD)/kit/liberty/done
 
 # Synthesis libraries: the slow corner, LVT and RVT only, so that the SLVT
 # share stays far under its limit; the macros' views come last.
