@@ -194,15 +194,57 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 handoff_level = --file $(1) $(1).gds $(3) --file $(1) $(1).lef $(2)/$(1).lef \
     $(foreach role,slow typical fast,--file $(1) $(1)_$(role).lib $(2)/$(1)_$(role).lib) \
     --file $(1) $(1).v $(4) \
-    $(foreach sdc,$(wildcard constraints/$(1).*.sdc),--file $(1) $(notdir $(sdc)) $(sdc)) \
     --spef $(1) $(SIGNOFF_DIR)/$(1) $(5) $(6)
+
+# Stand-alone constraints
+# Our SDCs place the port budgets with the sign-off helper, which measures the
+# layout's clock arrival in the session. The hand-off gets them with those
+# arrivals written in, measured on the hand-off's own netlist and parasitics,
+# one file for each mode and corner because the arrival differs by corner.
+STA ?= sta
+HANDOFF_WORK ?= $(BUILD)/handoff_sdc
+HANDOFF_CORNERS ?= SS TT FF
+HANDOFF_VIEWS_pim_channel = $(HANDOFF_DIR)/pim_bank_pair/pim_bank_pair_$$role.lib
+HANDOFF_BLOCKS_pim_channel := pim_bank_pair
+
+# $(call standalone_sdc,LEVEL)
+define standalone_sdc
+	@set -- $(call sdc_modes,$(1)); \
+	while [ $$# -ge 2 ]; do \
+	    mode=$$1; sdc=$$2; shift 2; \
+	    base=$(HANDOFF_WORK)/$(1).$$mode.base.sdc; \
+	    $(PYTHON) flow/lib/standalone_sdc.py base $$sdc --out $$base --clocks $$base.clocks || exit 1; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        role=$$(echo $$corner | sed 's/SS/slow/;s/TT/typical/;s/FF/fast/'); \
+	        spef=$(HANDOFF_DIR)/$(1)/$(1)_$$role.spef; [ -f $$spef ] || spef=$(HANDOFF_DIR)/$(1)/$(1).spef; \
+	        arrivals=$(HANDOFF_WORK)/$(1).$$mode.$$role.arrivals; \
+	        KIT_DIR=$(BUILD)/kit ARRIVAL_TOP=$(1) ARRIVAL_CORNER=$$corner ARRIVAL_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	            ARRIVAL_SPEF=$$spef ARRIVAL_SDC=$$base ARRIVAL_CLOCKS="$$(cat $$base.clocks)" ARRIVAL_OUT=$$arrivals \
+	            ARRIVAL_VIEWS="$(HANDOFF_VIEWS_$(1))" ARRIVAL_BLOCKS="$(HANDOFF_BLOCKS_$(1))" \
+	            $(STA) -no_splash -exit flow/lib/clock_arrival.tcl > $$arrivals.log 2>&1 \
+	            || { tail -5 $$arrivals.log; exit 1; }; \
+	        grep -h "^clock arrival" $$arrivals.log; \
+	        name=$(1).$$mode.$$role.sdc; \
+	        $(PYTHON) flow/lib/standalone_sdc.py write $$sdc --arrivals $$arrivals \
+	            --layout "the hand-off's $(1).v and $$(basename $$spef)" --out $(HANDOFF_DIR)/$(1)/$$name || exit 1; \
+	        generated="$$generated --generated $(1) $$name $$sdc"; \
+	    done; \
+	done; \
+	$(PYTHON) flow/lib/handoff.py --out $(HANDOFF_DIR) --append $$generated
+endef
 
 handoff: final-pim_bank_pair final-pim_channel views-pim_channel
 	$(PYTHON) flow/lib/handoff.py --out $(HANDOFF_DIR) \
 	    $(call handoff_level,pim_bank_pair,$(PAIR_BUILD),$(PAIR_BUILD)/eco.gds,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/eco.def,$(PAIR_BUILD)/eco.spef) \
 	    $(call handoff_level,pim_channel,$(TOP_BUILD),$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.v,$(TOP_BUILD)/final.def,$(TOP_BUILD)/final.spef)
+	$(MAKE) --no-print-directory handoff-sdc
 
-.PHONY: flat-timing views-pim_channel handoff
+handoff-sdc: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
+	@rm -rf $(HANDOFF_WORK) && mkdir -p $(HANDOFF_WORK)
+	$(call standalone_sdc,pim_bank_pair)
+	$(call standalone_sdc,pim_channel)
+
+.PHONY: flat-timing views-pim_channel handoff handoff-sdc
 
 # Sign-off of every level
 # Both levels are rebuilt to GDS, partition first, ECOs included. Then each

@@ -20,6 +20,9 @@ def parse_arguments():
                         metavar=("LEVEL", "SIGNOFF_DIR", "LAYOUT_DEF", "FLOW_SPEF"),
                         help="parasitics of a level: the sign-off run's for each corner where that run "
                              "judged LAYOUT_DEF, else the flow's own extraction")
+    parser.add_argument("--generated", nargs=3, action="append", default=[], metavar=("LEVEL", "NAME", "SOURCE"),
+                        help="list LEVEL/NAME, which another step wrote into the folder from SOURCE")
+    parser.add_argument("--append", action="store_true", help="keep the folder and add to its manifest")
     return parser.parse_args()
 
 
@@ -53,14 +56,17 @@ def main():
         items += [(level, name, source, note) for name, source, note
                   in parasitics(level, signoff_dir, layout_def, flow_spef)]
 
-    missing = [str(source) for _, _, source, _ in items if not source.is_file() or source.stat().st_size == 0]
+    generated = [(level, name, out / level / name, f"generated from {source} with the layout's clock arrivals")
+                 for level, name, source in arguments.generated]
+    missing = [str(source) for _, _, source, _ in items + generated
+               if not source.is_file() or source.stat().st_size == 0]
     if missing:
         for path in missing:
             print(f"FAIL  hand-off source {path} is missing or empty")
         print("handoff: FAIL")
         return 1
 
-    if out.exists():
+    if out.exists() and not arguments.append:
         shutil.rmtree(out)
     rows = []
     for level, name, source, note in items:
@@ -69,12 +75,20 @@ def main():
         shutil.copyfile(source, target)
         rows.append((f"{level}/{name}", str(source), target.stat().st_size, digest(target), note))
         print(f"{level}/{name:<32} {source}")
+    for level, name, target, note in generated:
+        rows.append((f"{level}/{name}", "generated", target.stat().st_size, digest(target), note))
+        print(f"{level}/{name:<32} generated")
 
-    with open(out / "manifest.csv", "w", newline="") as stream:
+    manifest = out / "manifest.csv"
+    if arguments.append and manifest.is_file():
+        with open(manifest, newline="") as stream:
+            listed = {row[0] for row in rows}
+            rows = [row for row in list(csv.reader(stream))[1:] if row[0] not in listed] + rows
+    with open(manifest, "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(("file", "source", "bytes", "sha256", "note"))
         writer.writerows(rows)
-    print(f"handoff: {len(rows)} files in {out}, listed in {out / 'manifest.csv'}")
+    print(f"handoff: {len(rows)} files in {out}, listed in {manifest}")
     return 0
 
 
