@@ -244,7 +244,19 @@ handoff-sdc: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 	$(call standalone_sdc,pim_bank_pair)
 	$(call standalone_sdc,pim_channel)
 
-.PHONY: flat-timing views-pim_channel handoff handoff-sdc
+# Read-back of the hand-off set
+# Two copies of the top link against its LEF and Liberty, and each level's
+# stand-alone SDC must give the sign-off run's worst setup and hold slack.
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_CORNERS ?= SS FF
+
+handoff-check: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
+	$(PYTHON) checks/handoff.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --kit $(BUILD)/kit \
+	    --work $(HANDOFF_CHECK_DIR) --report $(HANDOFF_CHECK_DIR)/report.txt --block pim_channel --partition pim_bank_pair \
+	    $(foreach level,$(LEVELS),$(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join("--mode $(level) " + mode["name"] + " " + sdc for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] for sdc in mode["sdc"]))' signoff/$(level).toml)) \
+	    $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner)) --sta $(STA)
+
+.PHONY: flat-timing views-pim_channel handoff handoff-sdc handoff-check
 
 # Sign-off of every level
 # Both levels are rebuilt to GDS, partition first, ECOs included. Then each

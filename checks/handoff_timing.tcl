@@ -1,0 +1,48 @@
+# Worst slack of one level from its hand-off views and stand-alone SDC, one mode and corner a session
+
+source [file join [file dirname [info script]] .. flow lib kit.tcl]
+
+proc setting {name} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        error "hand-off timing: $name is not set"
+    }
+    return [string trim $::env($name)]
+}
+
+set kit_dir [setting KIT_DIR]
+set top [setting CHECK_TOP]
+set corner [setting CHECK_CORNER]
+set netlist [setting CHECK_NETLIST]
+set spef [setting CHECK_SPEF]
+set sdc [setting CHECK_SDC]
+set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : ""}]
+
+# Design from the hand-off set
+foreach library [concat [kit_timing_liberty $corner {R L SL}] [kit_list macro_libs.txt] $views] {
+    read_liberty $library
+}
+read_verilog $netlist
+link_design $top
+
+# Parasitics and constraints, whose warnings mean a lost net or constraint
+foreach {what command} [list parasitics [list read_spef $spef] constraints [list read_sdc $sdc]] {
+    with_output_to_variable text $command
+    foreach line [split $text "\n"] {
+        if {[regexp -nocase {warning|error} $line]} {
+            puts "FAIL $what: [string trim $line]"
+            exit 1
+        }
+    }
+}
+
+# Checks that a sign-off timer makes besides setup and hold
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Times in the session's unit, which is the SDC's
+proc ps {value} {
+    format %.4f $value
+}
+puts "slack setup [ps [worst_slack -max]] hold [ps [worst_slack -min]]"
+report_checks -path_delay max -format full_clock_expanded -digits 4
+report_checks -path_delay min -format full_clock_expanded -digits 4
