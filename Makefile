@@ -149,7 +149,7 @@ FLAT_LAYOUTS ?= $(SIGNOFF_DIR)/pim_bank_pair/layout/final.def=$(BUILD)/pim_bank_
 endif
 flat_role = $(patsubst SS,slow,$(patsubst TT,typical,$(patsubst FF,fast,$(1))))
 
-flat-timing: $(FLAT_KIT)/macro_libs.txt
+flat-timing: $(FLAT_KIT)/macro_libs.txt $(BUILD)/kit/liberty/done
 	@for pair in $(FLAT_LAYOUTS); do \
 	    judged=$${pair%%=*}; current=$${pair#*=}; \
 	    cmp -s $$judged $$current || { echo "FAIL flat-timing: $$judged is not the layout in $$current;" \
@@ -162,7 +162,7 @@ flat-timing: $(FLAT_KIT)/macro_libs.txt
 # Boundary paths of each partition port group, flat against the partition's views. Run after
 # flat-timing, whose reports it reads.
 FLAT_VIEW_LIB ?= $(BUILD)/pim_bank_pair/pim_bank_pair_%.lib
-view-compare: $(FLAT_KIT)/macro_libs.txt
+view-compare: $(FLAT_KIT)/macro_libs.txt $(BUILD)/kit/liberty/done
 	$(call view_timing,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_VIEW_LIB),$(FLAT_KIT),$(FLAT_DIR))
 	$(PYTHON) checks/view_compare.py --dir $(FLAT_DIR) $(foreach mode,$(filter-out %.sdc,$(FLAT_MODES)),--mode $(mode)) \
 	    $(foreach corner,$(FLAT_CORNERS),--corner $(call flat_role,$(corner))) | tee $(FLAT_DIR)/view_compare.txt

@@ -1,6 +1,6 @@
 # Worst slack of one level from its hand-off views and stand-alone SDC, one mode and corner a session
 
-source [file join [file dirname [info script]] .. flow lib kit.tcl]
+source [file join [file dirname [info script]] .. flow lib kit_timing.tcl]
 
 proc setting {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {

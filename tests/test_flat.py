@@ -61,6 +61,9 @@ def kit(tmp_path_factory):
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
     folder = tmp_path_factory.mktemp("kit")
     (folder / "macro_libs.txt").write_text(f"{platform / 'lib' / 'NLDM' / 'fakeram7_128x64.lib'}\n")
+    subprocess.run(["make", "-s", "--no-print-directory", "-C", str(ROOT), "build/kit/liberty/done"],
+                   check=True, stdin=subprocess.DEVNULL)
+    (folder / "liberty").symlink_to(ROOT / "build" / "kit" / "liberty")
     return folder
 
 

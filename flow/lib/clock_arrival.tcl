@@ -1,6 +1,6 @@
 # Mean clock arrival at the registers of one level, one corner a session
 
-source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] kit_timing.tcl]
 
 proc setting {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {

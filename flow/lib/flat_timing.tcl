@@ -1,6 +1,6 @@
 # Flat timing of a top with its hardened partitions, one mode and one corner a session
 
-source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] kit_timing.tcl]
 
 proc setting {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -81,7 +81,7 @@ finish
 # Libraries and netlists
 # No LEF is read, so the design links from Liberty, and the partition links
 # from its netlist as a module of the hierarchy.
-foreach library [concat [kit_cell_liberty $corner {R L SL}] [kit_list macro_libs.txt] $view] {
+foreach library [concat [kit_timing_liberty $corner {R L SL}] [kit_list macro_libs.txt] $view] {
     read_liberty $library
 }
 foreach netlist $netlists {
