@@ -56,22 +56,24 @@ proc pattern {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
-# Cells of the partition with two or more inputs on one net
+# Cells of the partition with two or more inputs on one net, counted in the partition alone
 set tied {}
-set cells [get_cells -filter "is_hierarchical == false" [expr {$context eq "flat" ? "[pattern [lindex $copies 0]]/*" : "*"}]]
-foreach cell $cells {
-    set nets {}
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-            lappend nets [get_full_name $net]
+if {$context ne "flat"} {
+    set cells [get_cells -filter "is_hierarchical == false" *]
+    foreach cell $cells {
+        set nets {}
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne ""} {
+                lappend nets [get_full_name $net]
+            }
+        }
+        if {[llength $nets] != [llength [lsort -unique $nets]]} {
+            lappend tied [get_full_name $cell]
         }
     }
-    if {[llength $nets] != [llength [lsort -unique $nets]]} {
-        lappend tied [get_full_name $cell]
-    }
+    note "cells with two or more inputs on one net: [llength $tied] of [llength $cells]"
 }
-note "cells with two or more inputs on one net: [llength $tied] of [llength $cells]"
 
 foreach copy $copies {
     set prefix [expr {$copy eq "" ? "" : "[pattern $copy]/"}]
