@@ -13,16 +13,16 @@ pim_bank_pair,synth_cells,22567
 pim_bank_pair,timed_endpoints,17010
 pim_bank_pair,wire_length_um,247168
 pim_channel,bench_columns_per_cycle,1
-pim_channel,cell_area_um2,2167.71
+pim_channel,cell_area_um2,2032.16
 pim_channel,core_area_um2,104641
 pim_channel,die_area_um2,106590
 pim_channel,excepted_endpoints,768
 pim_channel,exceptions,14
-pim_channel,hold_slack_ns,0.010203
+pim_channel,hold_slack_ns,0.010527
 pim_channel,max_delays_ns,0.938
 pim_channel,period_ns,0.938
-pim_channel,power_mw,262.66
-pim_channel,setup_slack_ns,0.052184
+pim_channel,power_mw,261.534
+pim_channel,setup_slack_ns,0.097731
 pim_channel,synth_cells,4982
 pim_channel,timed_endpoints,19990
-pim_channel,wire_length_um,439996
+pim_channel,wire_length_um,441181
