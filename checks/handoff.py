@@ -226,6 +226,9 @@ def check_timing(report, arguments, level, mode, sdc_source, corner, rows, figur
         report.check(False, f"{label}: timing session failed, see {log}")
         return None
     ours = {"setup": float(match.group(1)), "hold": float(match.group(2))}
+    for group in re.finditer(r"^port (\S+) (\S+) setup (\S+) hold (\S+)$", output, re.MULTILINE):
+        report.note(f"  {label} port group {group.group(1)} {group.group(2)}: "
+                    f"setup {group.group(3)} ps, hold {group.group(4)} ps")
     results = []
     for side in ("setup", "hold"):
         key = f"{side}_slack_{mode}_{corner}_ns"

@@ -44,5 +44,34 @@ proc ps {value} {
     format %.4f $value
 }
 puts "slack setup [ps [worst_slack -max]] hold [ps [worst_slack -min]]"
+
+# Worst path from the inputs and to the outputs of each port group, a group being the ports
+# whose names share the first word
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set groups {}
+foreach port [get_ports *] {
+    if {[get_full_name $port] in $clock_ports} {
+        continue
+    }
+    set word [lindex [split [get_full_name $port] _] 0]
+    dict lappend groups "$word [get_property $port direction]" $port
+}
+foreach key [lsort [dict keys $groups]] {
+    lassign $key word direction
+    set ports [dict get $groups $key]
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    set line "port ${word}_* $direction"
+    foreach side {max min} {
+        set paths [find_timing_paths $option $ports -path_delay $side -group_path_count 1 -sort_by_slack]
+        set slack [expr {[llength $paths] ? [ps [get_property [lindex $paths 0] slack]] : "none"}]
+        append line " [dict get {max setup min hold} $side] $slack"
+    }
+    puts $line
+}
 report_checks -path_delay max -format full_clock_expanded -digits 4
 report_checks -path_delay min -format full_clock_expanded -digits 4
