@@ -65,6 +65,21 @@ Figures
 Both macros are generated abstracts with typical timing only, so every
 figure that depends on them is an estimate.
 
+Verification
+------------
+
+The kit ships only an empty stub of ``fakeram7_128x64``, so the bench and
+the gate-level runs use our own model (``models/fakeram7_128x64.sv``), which
+returns the addressed word one clock after the read. The sign-off command's
+macro check found its ports equal to the macro's LEF and Liberty pins. The
+same read latency is shown at the ports by the ``latency`` and ``workload``
+runs of the top-level testbench: a write-back step's row reaches
+``bank_wb_data`` exactly five cycles after its strobe, as *Interface
+specification* gives, and the workload sustains one column per cycle. Both pass on the RTL and on the routed netlists of the
+partition's and the top's whole sign-off runs (bench and gatesim checks),
+and the partition's run times the macros' read and input arcs at every
+corner with the 10% derate.
+
 What changes in the layout
 --------------------------
 
