@@ -221,6 +221,27 @@ foreach side {max min} {
     dict set boundary $side [ns $worst]
 }
 
+# Worst slew on the clock network: the registers' and macros' clock pins and the inputs of the
+# tree's buffers and clock gates
+set clock_pins [all_registers -clock_pins]
+foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+        lappend clock_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } elseif {[regexp {^(clkbuf|clkload|cts)} [get_property $cell name]]} {
+        lappend clock_pins {*}[get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+set clock_slew 0
+set clock_slew_pin ""
+foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew} {
+        set clock_slew $slew
+        set clock_slew_pin [get_full_name $pin]
+    }
+}
+note [format "  worst clock slew %.1f ps at %s, over %d pins" $clock_slew $clock_slew_pin [llength $clock_pins]]
+
 # Worst path through each port group of the partitions, both ways
 set port_groups {rd_data* wb_data* bc_* sel_* rst_n ro_data* scan_in* scan_out*}
 foreach group $port_groups {
