@@ -73,3 +73,6 @@ endef
 # Layout recipes of each level
 -include tools/pnr.mk
 -include tools/pnr_top.mk
+
+# Proofs of the surviving mutants
+include tools/mutants.mk
