@@ -114,6 +114,7 @@ $(LAYOUT_STAGES):
 
 # Project checks outside the sign-off command
 include checks/checks.mk
+include formal/mutants/mutants.mk
 
 # Sign-off outputs of each level, where signoff run puts them
 SIGNOFF_DIR ?= $(BUILD)/signoff

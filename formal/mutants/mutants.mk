@@ -1,0 +1,48 @@
+# Proofs that the two surviving mutants of the top change no output, and the
+# same jobs on caught mutants, which must come out different
+MUTANTS_BUILD := $(BUILD)/mutants
+MUTANTS_DIR := formal/mutants
+
+.PHONY: prove-mutants prove-drain-count prove-loop-step prove-ring-request prove-ring-cancel
+prove-mutants: prove-drain-count prove-loop-step prove-ring-request prove-ring-cancel
+
+# Sequencer, compared by the equivalence checker
+# $(call prove_sequencer_mutant,NAME,EXPECT)
+define prove_sequencer_mutant
+	@rm -rf $(MUTANTS_BUILD)/$(1)/mutant && mkdir -p $(MUTANTS_BUILD)/$(1)/mutant/rtl
+	cp rtl/pim_sequencer.sv $(MUTANTS_BUILD)/$(1)/mutant/rtl/
+	patch -s -p1 -d $(MUTANTS_BUILD)/$(1)/mutant < $(MUTANTS_DIR)/$(1).patch
+	$(call prove_mutant,pim_sequencer,rtl/pim_sequencer.sv,$(MUTANTS_BUILD)/$(1)/mutant/rtl/pim_sequencer.sv,rst_n,$(MUTANTS_BUILD)/$(1)/check,$(2))
+endef
+
+prove-drain-count:
+	$(call prove_sequencer_mutant,drain_count,equal)
+
+prove-loop-step:
+	$(call prove_sequencer_mutant,loop_step,different)
+
+# Ring path of the top, proved in SBY
+# Each side is a copy of the design with its own file list; the mutant's has
+# the patch applied. EXPECT is the prover's status, PASS or FAIL.
+# $(call prove_ring_mutant,NAME,EXPECT)
+RING_FILES = models/fakeram7_128x64.sv $(call design_files,pim_channel)
+
+define prove_ring_mutant
+	@rm -rf $(MUTANTS_BUILD)/$(1) && mkdir -p $(MUTANTS_BUILD)/$(1)
+	for side in golden mutant; do \
+	    mkdir -p $(MUTANTS_BUILD)/$(1)/$$side && cp -r rtl models $(MUTANTS_BUILD)/$(1)/$$side/ && \
+	    { echo clock_gate_model.sv; printf "$$side/%s\n" $(RING_FILES); } > $(MUTANTS_BUILD)/$(1)/$$side/files.f || exit 1; \
+	done
+	patch -s -p1 -d $(MUTANTS_BUILD)/$(1)/mutant < $(MUTANTS_DIR)/$(1).patch
+	cp $(addprefix $(MUTANTS_DIR)/,ring_path.sby ring_path_cut.ys ring_rules.sv clock_gate_model.sv) $(MUTANTS_BUILD)/$(1)/
+	(cd $(MUTANTS_BUILD)/$(1) && sby -f ring_path.sby) > $(MUTANTS_BUILD)/$(1)/sby.log 2>&1; \
+	    status=$$(cut -d' ' -f1 $(MUTANTS_BUILD)/$(1)/ring_path/status 2>/dev/null); \
+	    grep -h "summary" $(MUTANTS_BUILD)/$(1)/sby.log | sed 's/^SBY *[0-9:]* //'; \
+	    test "$$status" = "$(2)" || { echo "$(1): expected $(2), got $${status:-no status}"; exit 1; }
+endef
+
+prove-ring-request:
+	$(call prove_ring_mutant,ring_request,PASS)
+
+prove-ring-cancel:
+	$(call prove_ring_mutant,ring_cancel,FAIL)

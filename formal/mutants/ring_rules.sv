@@ -1,0 +1,122 @@
+// Clocks and resets of pim_channel as the interface specification gives
+// them, around the miter of the golden and the mutated ring path
+module ring_rules (
+  input clk,
+  input ring_clk,
+  input rst_n,
+  input ring_rst_n
+);
+
+  wire        golden_valid, golden_resp, golden_write, golden_refused;
+  wire        mutant_valid, mutant_resp, mutant_write, mutant_refused;
+  wire [3:0]  golden_hop, mutant_hop;
+  wire [6:0]  golden_addr, mutant_addr;
+  wire [7:0]  golden_data, mutant_data;
+  wire        golden_pair_rst_n, golden_core_rst_n, golden_access, golden_held_write;
+  wire        mutant_pair_rst_n, mutant_core_rst_n, mutant_access, mutant_held_write;
+  wire [6:0]  golden_held_addr, mutant_held_addr;
+  wire [7:0]  golden_held_data, mutant_held_data;
+
+  // Inputs other than clocks and resets stay open and become free.
+  miter u_miter (
+    .in_clk              (clk),
+    .in_ring_clk         (ring_clk),
+    .in_rst_n            (rst_n),
+    .in_ring_rst_n       (ring_rst_n),
+    .gold_ring_out_valid   (golden_valid),
+    .gold_ring_out_resp    (golden_resp),
+    .gold_ring_out_hop     (golden_hop),
+    .gold_ring_out_write   (golden_write),
+    .gold_ring_out_refused (golden_refused),
+    .gold_ring_out_addr    (golden_addr),
+    .gold_ring_out_data    (golden_data),
+    .gold_pair_rst_n       (golden_pair_rst_n),
+    .gold_core_rst_n       (golden_core_rst_n),
+    .gold_ring_access      (golden_access),
+    .gold_held_write       (golden_held_write),
+    .gold_held_addr        (golden_held_addr),
+    .gold_held_data        (golden_held_data),
+    .gate_ring_out_valid   (mutant_valid),
+    .gate_ring_out_resp    (mutant_resp),
+    .gate_ring_out_hop     (mutant_hop),
+    .gate_ring_out_write   (mutant_write),
+    .gate_ring_out_refused (mutant_refused),
+    .gate_ring_out_addr    (mutant_addr),
+    .gate_ring_out_data    (mutant_data),
+    .gate_pair_rst_n       (mutant_pair_rst_n),
+    .gate_core_rst_n       (mutant_core_rst_n),
+    .gate_ring_access      (mutant_access),
+    .gate_held_write       (mutant_held_write),
+    .gate_held_addr        (mutant_held_addr),
+    .gate_held_data        (mutant_held_data)
+  );
+
+  // One step is half a clk period, 0.469 ns. A ring_clk level lasts 10 or 11
+  // steps (4.69 to 5.16 ns against 5 ns), in any order, so ring_clk has any
+  // phase and may drift against clk.
+  reg       clk_past;
+  reg       ring_clk_past;
+  reg       rst_n_past;
+  reg       ring_rst_n_past;
+  reg [4:0] ring_level_steps;
+  reg       power_up = 1'b1;
+  reg [6:0] rst_low_steps = 7'd0;
+  reg [6:0] ring_rst_low_steps = 7'd0;
+  reg [6:0] age = 7'd0;
+
+  always @($global_clock) begin
+    power_up <= 1'b0;
+    clk_past <= clk;
+    ring_clk_past <= ring_clk;
+    rst_n_past <= rst_n;
+    ring_rst_n_past <= ring_rst_n;
+    ring_level_steps <= (ring_clk != ring_clk_past) ? 5'd1 : ring_level_steps + 5'd1;
+    rst_low_steps <= rst_n ? 7'd0 : (rst_low_steps == 7'd96 ? 7'd96 : rst_low_steps + 7'd1);
+    ring_rst_low_steps <= ring_rst_n ? 7'd0 : (ring_rst_low_steps == 7'd96 ? 7'd96 : ring_rst_low_steps + 7'd1);
+    age <= (age == 7'd96) ? 7'd96 : age + 7'd1;
+  end
+
+  // clocks
+  always @* begin
+    assume (clk != clk_past);
+    if (power_up) begin
+      assume (ring_level_steps >= 5'd1 && ring_level_steps <= 5'd10);
+    end else if (ring_clk != ring_clk_past) begin
+      assume (ring_level_steps >= 5'd10);
+    end else begin
+      assume (ring_level_steps <= 5'd10);
+    end
+  end
+
+  // Both resets are asserted at power-up. rst_n stays low for at least 48
+  // clk cycles (96 steps, 45 ns), ring_rst_n for at least 4 ring_clk cycles
+  // (85 steps, 39.9 ns), at power-up and at every later assertion.
+  always @* begin
+    if (power_up) begin
+      assume (!rst_n && !ring_rst_n);
+    end
+    if (rst_n && !rst_n_past) begin
+      assume (rst_low_steps >= 7'd96);
+    end
+    if (ring_rst_n && !ring_rst_n_past) begin
+      assume (ring_rst_low_steps >= 7'd85);
+    end
+  end
+
+  // Outputs are compared once the power-up resets have lasted their minimum.
+  // The register file reads the held request fields only in a cycle with
+  // ring_access, so they are compared in those cycles alone.
+  wire ring_equal = {golden_valid, golden_resp, golden_hop, golden_write, golden_refused, golden_addr, golden_data}
+                 == {mutant_valid, mutant_resp, mutant_hop, mutant_write, mutant_refused, mutant_addr, mutant_data};
+  wire core_equal = {golden_pair_rst_n, golden_core_rst_n, golden_access}
+                 == {mutant_pair_rst_n, mutant_core_rst_n, mutant_access};
+  wire held_equal = {golden_held_write, golden_held_addr, golden_held_data}
+                 == {mutant_held_write, mutant_held_addr, mutant_held_data};
+
+  always @* begin
+    if (age == 7'd96) begin
+      assert (ring_equal && core_equal && (held_equal || !golden_access));
+    end
+  end
+
+endmodule
