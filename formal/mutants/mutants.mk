@@ -3,8 +3,8 @@
 MUTANTS_BUILD := $(BUILD)/mutants
 MUTANTS_DIR := formal/mutants
 
-.PHONY: prove-mutants prove-drain-count prove-loop-step prove-ring-request prove-ring-cancel
-prove-mutants: prove-drain-count prove-loop-step prove-ring-request prove-ring-cancel
+.PHONY: prove-mutants prove-drain-count prove-loop-step prove-ring-request prove-ring-held-addr
+prove-mutants: prove-drain-count prove-loop-step prove-ring-request prove-ring-held-addr
 
 # Sequencer, compared by the equivalence checker
 # $(call prove_sequencer_mutant,NAME,EXPECT)
@@ -44,5 +44,5 @@ endef
 prove-ring-request:
 	$(call prove_ring_mutant,ring_request,PASS)
 
-prove-ring-cancel:
-	$(call prove_ring_mutant,ring_cancel,FAIL)
+prove-ring-held-addr:
+	$(call prove_ring_mutant,ring_held_addr,FAIL)
