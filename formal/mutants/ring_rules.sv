@@ -17,12 +17,15 @@ module ring_rules (
   wire [6:0]  golden_held_addr, mutant_held_addr;
   wire [7:0]  golden_held_data, mutant_held_data;
 
-  // Inputs other than clocks and resets stay open and become free.
+  // Inputs other than clocks and resets stay open and become free. Scan
+  // enable is held low, as in every equivalence check of the block, because
+  // the RTL has no scan chains.
   miter u_miter (
     .in_clk              (clk),
     .in_ring_clk         (ring_clk),
     .in_rst_n            (rst_n),
     .in_ring_rst_n       (ring_rst_n),
+    .in_scan_en          (1'b0),
     .gold_ring_out_valid   (golden_valid),
     .gold_ring_out_resp    (golden_resp),
     .gold_ring_out_hop     (golden_hop),
@@ -62,7 +65,8 @@ module ring_rules (
   reg       power_up = 1'b1;
   reg [6:0] rst_low_steps = 7'd0;
   reg [6:0] ring_rst_low_steps = 7'd0;
-  reg [6:0] age = 7'd0;
+  reg       core_reset_seen = 1'b0;
+  reg [1:0] ring_reset_edges = 2'd0;
 
   always @($global_clock) begin
     power_up <= 1'b0;
@@ -73,7 +77,12 @@ module ring_rules (
     ring_level_steps <= (ring_clk != ring_clk_past) ? 5'd1 : ring_level_steps + 5'd1;
     rst_low_steps <= rst_n ? 7'd0 : (rst_low_steps == 7'd96 ? 7'd96 : rst_low_steps + 7'd1);
     ring_rst_low_steps <= ring_rst_n ? 7'd0 : (ring_rst_low_steps == 7'd96 ? 7'd96 : ring_rst_low_steps + 7'd1);
-    age <= (age == 7'd96) ? 7'd96 : age + 7'd1;
+    if (!power_up && clk && !clk_past && !golden_core_rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+    if (!power_up && ring_clk && !ring_clk_past && !ring_rst_n && ring_reset_edges != 2'd2) begin
+      ring_reset_edges <= ring_reset_edges + 2'd1;
+    end
   end
 
   // clocks
@@ -103,9 +112,11 @@ module ring_rules (
     end
   end
 
-  // Outputs are compared once the power-up resets have lasted their minimum.
-  // The register file reads the held request fields only in a cycle with
-  // ring_access, so they are compared in those cycles alone.
+  // Outputs are compared once the power-up reset has reached every register
+  // of the cut: core_rst_n low at a clk edge, and two ring_clk edges with
+  // ring_rst_n low, the first of which may come before its synchronizer
+  // has cleared. The register file reads the held request fields only in a
+  // cycle with ring_access, so they are compared in those cycles alone.
   wire ring_equal = {golden_valid, golden_resp, golden_hop, golden_write, golden_refused, golden_addr, golden_data}
                  == {mutant_valid, mutant_resp, mutant_hop, mutant_write, mutant_refused, mutant_addr, mutant_data};
   wire core_equal = {golden_pair_rst_n, golden_core_rst_n, golden_access}
@@ -114,7 +125,7 @@ module ring_rules (
                  == {mutant_held_write, mutant_held_addr, mutant_held_data};
 
   always @* begin
-    if (age == 7'd96) begin
+    if (core_reset_seen && ring_reset_edges == 2'd2) begin
       assert (ring_equal && core_equal && (held_equal || !golden_access));
     end
   end
