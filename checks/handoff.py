@@ -226,6 +226,10 @@ def check_timing(report, arguments, level, mode, sdc_source, corner, rows, figur
         report.check(False, f"{label}: timing session failed, see {log}")
         return None
     ours = {"setup": float(match.group(1)), "hold": float(match.group(2))}
+    slew = re.search(r"^clock slew (\S+) at (\S+) over (\d+) pins$", output, re.MULTILINE)
+    if not report.check(slew is not None, f"{label}: the session gives the worst clock slew"):
+        return None
+    report.note(f"  {label} worst clock slew {slew.group(1)} ps at {slew.group(2)} ({slew.group(3)} pins)")
     for group in re.finditer(r"^port (\S+) (\S+) setup (\S+) hold (\S+)$", output, re.MULTILINE):
         report.note(f"  {label} port group {group.group(1)} {group.group(2)}: "
                     f"setup {group.group(3)} ps, hold {group.group(4)} ps")

@@ -45,6 +45,27 @@ proc ps {value} {
 }
 puts "slack setup [ps [worst_slack -max]] hold [ps [worst_slack -min]]"
 
+# Worst slew on the clock network: clock pins of registers and macros, clock gates' clock
+# inputs and the tree's buffers
+set clock_pins [all_registers -clock_pins]
+foreach cell [get_cells -hierarchical *] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+        lappend clock_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } elseif {[regexp {^(clkbuf|clkload|cts)} [get_property $cell name]]} {
+        lappend clock_pins {*}[get_pins -of_objects $cell -filter "direction == input"]
+    }
+}
+set clock_slew 0
+set clock_slew_pin ""
+foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew} {
+        set clock_slew $slew
+        set clock_slew_pin [get_full_name $pin]
+    }
+}
+puts "clock slew [ps $clock_slew] at $clock_slew_pin over [llength $clock_pins] pins"
+
 # Worst path from the inputs and to the outputs of each port group, a group being the ports
 # whose names share the first word
 set clock_ports {}
