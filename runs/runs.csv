@@ -25,3 +25,7 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 05-signoff,pim_channel,sign-off,57.1,0,9.8,0,118213,2133,"SIGNOFF FAIL: drc and lvs (GDS merge kept 30,022 of the partition's 491,262 instances; V6 arrays of the rails' stacks), record without a row"
 05-signoff,pim_channel,sign-off,52.2,0,10.2,0,0,2168,"SIGNOFF PASS after the merge fix and a V6 cut pitch of 0.08 um; drop 2.33% VDD, 2.19% VSS; recorded"
 06-make-signoff,pim_channel,sign-off,52.2,0,10.2,0,0,2168,"make signoff from a clean clone at f5302ac: PASS at both levels; flat timing -0.9 ps (func, SS)"
+08-margin-and-outputs,pim_bank_pair,ECO,81.6,0,14.6,0,0,4038,"setup margins 60/50/45 ps after the tree, on global routes and in the ECO; 120 ps transition limit on outputs; worst output slew at 4 fF 70 ps"
+08-margin-and-outputs,pim_bank_pair,sign-off,90.4,0,14.5,0,0,4038,"SIGNOFF PASS on the rebuilt partition, record renewed"
+08-flat-timing-trace,pim_channel,flat timing,-0.9,-0.9,5.4,,,,"traced: timer's joint-input term on up to four carry-chain adders, set by copy name; tied-input cells 0.4 ps"
+08-flat-timing-trace,pim_channel,flat timing,61.8,0,5.7,,,2032,"top rebuilt on the new partition: flat timing passes in both modes at SS and FF"

@@ -79,6 +79,15 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/picture.tcl
 	    $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_$*.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/picture_$*.log; exit 1; }
 
+# The README's picture of the final top, made from the same script
+readme-picture: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	BUILD_DIR=$(abspath $(TOP_BUILD)) KIT_DIR=$(abspath $(BUILD)/kit) PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
+	    PICTURE_STAGE=final PICTURE_WIDTH=1400 PICTURE_OUT=$(abspath doc/images/pim_channel_layout.png) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/picture_readme.log; exit 1; }
+
+.PHONY: readme-picture
+
 # The sign-off configuration keeps a copy of the bump feed points, which must
 # agree with the grid: power_sources.py --write renews it.
 power-sources-pim_channel: $(TOP_BUILD)/pdn.odb

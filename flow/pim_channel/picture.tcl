@@ -18,4 +18,4 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -width 3000 {*}$options [file join $build_dir $stage.png]
+save_image -width [setting PICTURE_WIDTH 3000] {*}$options [setting PICTURE_OUT [file join $build_dir $stage.png]]
