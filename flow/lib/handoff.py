@@ -4,7 +4,9 @@ import argparse
 import csv
 import filecmp
 import hashlib
+import json
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -47,11 +49,38 @@ def parasitics(level, signoff_dir, layout_def, flow_spef):
              "another layout or none")]
 
 
+def commit():
+    """The checkout's commit, and whether it has uncommitted changes outside build/"""
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                              check=True).stdout.strip()
+        status = subprocess.run(["git", "status", "--porcelain", "--", ".", ":!build"], capture_output=True,
+                                text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return "no commit (not a git checkout)"
+    return f"commit {head}" + (", with uncommitted changes" if status else "")
+
+
+def judgement(signoff_dir, layout_def):
+    """The sign-off run that judged a level's layout, if it judged this one"""
+    signoff_dir = Path(signoff_dir)
+    judged = signoff_dir / "layout" / "final.def"
+    summary = signoff_dir / "report.json"
+    if not (judged.is_file() and summary.is_file() and Path(layout_def).is_file()
+            and filecmp.cmp(judged, layout_def, shallow=False)):
+        return "no sign-off run judged this layout"
+    verdict = json.loads(summary.read_text()).get("verdict", "no verdict")
+    return f"judged by the sign-off run in {signoff_dir}: SIGNOFF {verdict}"
+
+
 def main():
     arguments = parse_arguments()
     out = Path(arguments.out)
 
-    items = [(level, name, Path(source), "") for level, name, source in arguments.file]
+    provenance = commit()
+    judged = {level: judgement(signoff_dir, layout_def) for level, signoff_dir, layout_def, _ in arguments.spef}
+    items = [(level, name, Path(source), f"layout of {provenance}; {judged[level]}" if name.endswith(".gds")
+              and level in judged else "") for level, name, source in arguments.file]
     for level, signoff_dir, layout_def, flow_spef in arguments.spef:
         items += [(level, name, source, note) for name, source, note
                   in parasitics(level, signoff_dir, layout_def, flow_spef)]

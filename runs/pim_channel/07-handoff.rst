@@ -37,12 +37,15 @@ run west to east in the strip order of the plan (section *Pins*): pairs 0 to
 Results
 -------
 
-Figures were taken on the layouts that the sign-off runs judged on 25
-December: the top's current ``final.def``, and the partition's database that
-the top's views were built against (its SPEF, netlist and views kept from the
-earlier hand-off). The partition was rebuilt while this was done, so its
-sign-off report was being rewritten, and its rows were compared by hand
-with the figures of its earlier report.
+A first version was developed on hand-assembled copies of the earlier
+layouts, and agreed with their sign-off runs to the last digit. The figures
+below come from the clean checkout of the ``make signoff`` run at commit
+``52d1309``, brought to commit ``56c62f2`` (changes to checks and documents
+only, no layout input), where ``make handoff`` collected 18 files and wrote
+the stand-alone SDCs, and ``make handoff-check`` passed::
+
+    two-copy netlist links against the LEF and Liberty
+    handoff-check: PASS
 
 .. list-table:: Worst slack, sign-off run against stand-alone SDC (ps)
    :header-rows: 1
@@ -53,60 +56,62 @@ with the figures of its earlier report.
      - Hold, sign-off
      - Hold, stand-alone
    * - pim_channel func SS
-     - 52.184
-     - 52.184
-     - 31.928
-     - 31.928
+     - 97.731
+     - 97.731
+     - 31.491
+     - 31.491
    * - pim_channel func FF
-     - 243.759
-     - 243.759
-     - 10.203
-     - 10.203
+     - 266.459
+     - 266.459
+     - 10.527
+     - 10.527
    * - pim_channel shift SS
-     - 153.284
-     - 153.284
-     - 31.928
-     - 31.928
+     - 151.652
+     - 151.652
+     - 31.491
+     - 31.491
    * - pim_channel shift FF
-     - 555.824
-     - 555.824
-     - 10.203
-     - 10.203
+     - 558.742
+     - 558.742
+     - 10.527
+     - 10.527
    * - pim_bank_pair func SS
-     - 43.170
-     - 43.170
-     - 42.251
-     - 42.251
+     - 90.422
+     - 90.422
+     - 40.892
+     - 40.892
    * - pim_bank_pair func FF
-     - 223.655
-     - 223.655
-     - 14.351
-     - 14.351
+     - 218.340
+     - 218.340
+     - 14.518
+     - 14.518
    * - pim_bank_pair shift SS
-     - 4575.035
-     - 4575.035
-     - 42.251
-     - 42.251
+     - 4609.510
+     - 4609.510
+     - 40.892
+     - 40.892
    * - pim_bank_pair shift FF
-     - 4738.682
-     - 4738.682
-     - 14.351
-     - 14.351
+     - 4776.950
+     - 4776.949
+     - 14.518
+     - 14.518
+
+Every gap is within 0.001 ps. The read-back also gives the worst slack of
+each port group and the worst slew on each level's clock network, which the
+README's targets table quotes (48.1 ps at SS in the partition and 55.6 ps at
+the top, in both modes).
 
 The check was seen to fail on bad inputs: with one bank read budget raised by
 2.2 ps it reported ``gap -2.201 ps`` at func SS, and with ``bank_rd_data[0]``
 and ``bank_rd_data[1792]`` swapped in the LEF it reported pairs 0 and 6 out of
-order.
+order. Both were run by hand on the development copies, and no test keeps
+them.
 
 Open
 ----
 
-- ``make handoff`` itself was not run, because it rebuilds both layouts. The
-  collection and ``make handoff-sdc`` ran on a hand-off folder put together by
-  hand from the same files, and the final run will be on the rebuilt layouts.
-- The partition's rows did not pass through ``make handoff-check``, which
-  fails while a level has no sign-off report.
+- Pin names are compared with the slow Liberty only, and the south-edge order
+  is checked by group (the partitions' pins, then the bus and command block),
+  not bit by bit within a group.
 - ``make handoff-check`` fails where the sign-off run judged another layout,
-  other partition views or other constraints than the hand-off holds. After
-  the partition's rebuild that holds for the top until the top is rebuilt and
-  signed off again.
+  other partition views or other constraints than the hand-off holds.
