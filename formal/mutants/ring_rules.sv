@@ -1,5 +1,6 @@
 // Clocks and resets of pim_channel as the interface specification gives
-// them, around the miter of the golden and the mutated ring path
+// them, around the miter of the golden and the mutated ring path, and the
+// comparison with its helper invariants
 module ring_rules (
   input clk,
   input ring_clk,
@@ -16,6 +17,15 @@ module ring_rules (
   wire        mutant_pair_rst_n, mutant_core_rst_n, mutant_access, mutant_held_write;
   wire [6:0]  golden_held_addr, mutant_held_addr;
   wire [7:0]  golden_held_data, mutant_held_data;
+
+  // registers inside each copy, for the helper invariants
+  wire [1:0]  golden_state, mutant_state;
+  wire        golden_cancelled, mutant_cancelled;
+  wire        golden_ack_meta, mutant_ack_meta;
+  wire        golden_ack_seen, mutant_ack_seen;
+  wire        golden_gate_latch, mutant_gate_latch;
+  wire        golden_ack, mutant_ack;
+  wire [7:0]  golden_read_data, mutant_read_data;
 
   // Inputs other than clocks and resets stay open and become free. Scan
   // enable is held low, as in every equivalence check of the block, because
@@ -51,7 +61,21 @@ module ring_rules (
     .gate_ring_access      (mutant_access),
     .gate_held_write       (mutant_held_write),
     .gate_held_addr        (mutant_held_addr),
-    .gate_held_data        (mutant_held_data)
+    .gate_held_data        (mutant_held_data),
+    .\gold.u_ring_stop.state                         (golden_state),
+    .\gate.u_ring_stop.state                         (mutant_state),
+    .\gold.u_ring_stop.cancelled                     (golden_cancelled),
+    .\gate.u_ring_stop.cancelled                     (mutant_cancelled),
+    .\gold.u_ring_stop.u_ack_sync.meta               (golden_ack_meta),
+    .\gate.u_ring_stop.u_ack_sync.meta               (mutant_ack_meta),
+    .\gold.u_ring_stop.ack_seen                      (golden_ack_seen),
+    .\gate.u_ring_stop.ack_seen                      (mutant_ack_seen),
+    .\gold.u_ring_stop.u_held_gate.u_icg.enable_latch (golden_gate_latch),
+    .\gate.u_ring_stop.u_held_gate.u_icg.enable_latch (mutant_gate_latch),
+    .\gold.u_ring_target.ack                         (golden_ack),
+    .\gate.u_ring_target.ack                         (mutant_ack),
+    .\gold.u_ring_target.read_data                   (golden_read_data),
+    .\gate.u_ring_target.read_data                   (mutant_read_data)
   );
 
   // One step is half a clk period, 0.469 ns. A ring_clk level lasts 10 or 11
@@ -124,9 +148,45 @@ module ring_rules (
   wire held_equal = {golden_held_write, golden_held_addr, golden_held_data}
                  == {mutant_held_write, mutant_held_addr, mutant_held_data};
 
+  wire started = core_reset_seen && ring_reset_edges == 2'd2;
+
+  // Helper invariants. The registers without a reset (read data, cancelled
+  // and the clock gate's latch) power up apart in the two copies, so each is
+  // claimed equal only once it has been written after the start. The held
+  // fields are left to the comparison, so that a mutant of them fails there.
+  reg        latch_written = 1'b0;
+  reg        request_seen = 1'b0;
+  reg        access_past;
+  reg        read_loaded = 1'b0;
+  wire       read_loaded_now = read_loaded || (started && clk && !clk_past && access_past);
+
+  always @($global_clock) begin
+    access_past <= golden_access;
+    if (started && !ring_clk) begin
+      latch_written <= 1'b1;
+    end
+    if (started && golden_state != 2'd0) begin
+      request_seen <= 1'b1;
+    end
+    read_loaded <= read_loaded_now;
+  end
+
+  wire copies_equal = golden_state == mutant_state
+                   && golden_ack_meta == mutant_ack_meta
+                   && golden_ack_seen == mutant_ack_seen
+                   && golden_ack == mutant_ack
+                   && (golden_gate_latch == mutant_gate_latch || !(latch_written || !ring_clk))
+                   && (golden_cancelled == mutant_cancelled || !(request_seen || golden_state != 2'd0))
+                   && (golden_read_data == mutant_read_data || !read_loaded_now);
+  wire acknowledge_loaded = read_loaded_now
+                         || !(golden_ack || golden_ack_meta || golden_ack_seen || (golden_state == 2'd3 && !golden_cancelled));
+
+  // The helpers share one assertion with the outputs, because the prover
+  // takes each assertion as a separate property and a helper only shortens
+  // the proof of the property that it is part of.
   always @* begin
-    if (core_reset_seen && ring_reset_edges == 2'd2) begin
-      assert (ring_equal && core_equal && (held_equal || !golden_access));
+    if (started) begin
+      assert (ring_equal && core_equal && (held_equal || !golden_access) && copies_equal && acknowledge_loaded);
     end
   end
 
