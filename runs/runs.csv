@@ -29,3 +29,6 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 08-margin-and-outputs,pim_bank_pair,sign-off,90.4,0,14.5,0,0,4038,"SIGNOFF PASS on the rebuilt partition, record renewed"
 08-flat-timing-trace,pim_channel,flat timing,-0.9,-0.9,5.4,,,,"traced: timer's joint-input term on up to four carry-chain adders, set by copy name; tied-input cells 0.4 ps"
 08-flat-timing-trace,pim_channel,flat timing,61.8,0,5.7,,,2032,"top rebuilt on the new partition: flat timing passes in both modes at SS and FF"
+09-signoff-release,pim_channel,ECO,101.1,0,10.6,0,0,2032,"top rebuilt on the new partition views; own extraction"
+09-signoff-release,pim_bank_pair,sign-off,90.4,0,14.5,0,0,4038,"make signoff from a clean clone at 52d1309: SIGNOFF PASS; release run PASS at 56c62f2"
+09-signoff-release,pim_channel,sign-off,97.7,0,10.5,0,0,2032,"make signoff from a clean clone at 52d1309: SIGNOFF PASS, all own checks pass, flat +61.8/+5.7 ps; release run PASS at aae738a; drop 2.32% VDD"
