@@ -35,25 +35,3 @@ define flat_trace
 	    $(PNR) -exit tools/flat_trace.tcl > $(basename $(10)).log 2>&1 || { tail -20 $(basename $(10)).log; exit 1; }
 	@head -3 $(10)
 endef
-
-# The same sessions with each copy timed from the partition's view of that corner, to
-# FOLDER/view_MODE_ROLE.rpt. A % in the view's path stands for the role (slow, typical, fast).
-# $(call view_timing,MODES,CORNERS,TOP_NETLIST,TOP_SPEF,VIEW,KIT,FOLDER)
-define view_timing
-	@mkdir -p $(7)
-	@set -- $(strip $(1)); failed=0; \
-	while [ $$# -ge 2 ]; do \
-	    mode=$$1; sdc=$$2; shift 2; \
-	    for corner in $(2); do \
-	        case $$corner in SS) role=slow;; TT) role=typical;; FF) role=fast;; *) role=$$corner;; esac; \
-	        report=$(7)/view_$${mode}_$${role}.rpt; \
-	        KIT_DIR=$(6) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION=$(FLAT_PARTITION) FLAT_NETLISTS="$(strip $(3))" \
-	            FLAT_TOP_SPEF=$$(echo "$(4)" | sed "s/%/$$corner/g") FLAT_PARTITION_SPEF=unused \
-	            FLAT_VIEW=$$(echo "$(5)" | sed "s/%/$$role/g") \
-	            FLAT_MODE=$$mode FLAT_SDC=$$sdc FLAT_CORNER=$$corner FLAT_REPORT=$$report THREADS=$(THREADS) \
-	            $(PNR) -exit flow/lib/flat_timing.tcl > $(7)/view_$${mode}_$${role}.log 2>&1 || failed=1; \
-	        grep -h "^FAIL \|^view " $(7)/view_$${mode}_$${role}.log || { tail -5 $(7)/view_$${mode}_$${role}.log; failed=1; }; \
-	    done; \
-	done; \
-	exit $$failed
-endef
