@@ -160,40 +160,106 @@ flat-timing: $(FLAT_KIT)/macro_libs.txt $(BUILD)/kit/liberty/done
 	    $(PYTHON) checks/flat_timing.py --dir $(FLAT_DIR) $(foreach mode,$(filter-out %.sdc,$(FLAT_MODES)),--mode $(mode)) \
 	    $(foreach corner,$(FLAT_CORNERS),--corner $(call flat_role,$(corner))) $(if $(FLAT_COPIES),--copies $(FLAT_COPIES)))
 
-# Boundary paths of each partition port group, flat against the partition's views. Run after
-# flat-timing, whose reports it reads.
-FLAT_VIEW_LIB ?= $(BUILD)/pim_bank_pair/pim_bank_pair_%.lib
-view-compare: $(FLAT_KIT)/macro_libs.txt $(BUILD)/kit/liberty/done
-	$(call view_timing,$(FLAT_MODES),$(FLAT_CORNERS),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_VIEW_LIB),$(FLAT_KIT),$(FLAT_DIR))
-	$(PYTHON) checks/view_compare.py --dir $(FLAT_DIR) $(foreach mode,$(filter-out %.sdc,$(FLAT_MODES)),--mode $(mode)) \
-	    $(foreach corner,$(FLAT_CORNERS),--corner $(call flat_role,$(corner))) | tee $(FLAT_DIR)/view_compare.txt
 
-.PHONY: view-compare
-
-# Views of the routed top for the logic die
+# Views of the routed levels
 include tools/views.mk
 
-TOP_VIEWS := $(TOP_BUILD)/pim_channel.lef $(foreach role,slow typical fast,$(TOP_BUILD)/pim_channel_$(role).lib)
+# Sign-off extraction
+# The timing views are written from the parasitics that sign-off extracts, the same
+# wires that sign-off, flat timing and the hand-off read, and not from the router's
+# own extraction, which parts from them on long wires. The extraction is sign-off's
+# parasitics group, run alone into the level's build folder.
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
+VIEW_ROLES := slow typical fast
+PAIR_EXTRACTION := $(foreach corner,SS TT FF,$(PAIR_BUILD)/extraction/parasitics/$(corner).spef)
+TOP_EXTRACTION := $(foreach corner,SS TT FF,$(TOP_BUILD)/extraction/parasitics/$(corner).spef)
+PAIR_VIEWS := $(foreach role,$(VIEW_ROLES),$(PAIR_BUILD)/views/pim_bank_pair_$(role).lib) \
+    $(PAIR_BUILD)/views/pim_bank_pair_view_guard.sdc
+TOP_LIBS := $(foreach role,$(VIEW_ROLES),$(TOP_BUILD)/views/pim_channel_$(role).lib) \
+    $(TOP_BUILD)/views/pim_channel_view_guard.sdc
 
-$(TOP_BUILD)/views.sum: FORCE $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(PARTITION_LIBS)
-	$(call content_stamp,flow/pim_channel/views.tcl $(TOP_SETTINGS) $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef \
-	    $(PARTITION_LEF) $(PARTITION_LIBS) constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
+# Guard band of each level's views, one figure a level, from the view-against-flat table
+# of the views without it (runs/pim_channel/10-view-accuracy.rst)
+VIEW_GUARD_pim_bank_pair := 4
+VIEW_GUARD_REASON_pim_bank_pair := a view pin is one lumped capacitance, so a port driver reads up to 2.9 ps slower into \
+    it than into the extracted net behind the pin (bank read inputs, slow corner); 1.1 ps is spare
+VIEW_GUARD_pim_channel := 1
+VIEW_GUARD_REASON_pim_channel := a view pin is one lumped capacitance and the clock pin's slew enters each arc through \
+    the view's tables, which leaves up to 0.53 ps between view and flat timing (scan inputs, slow corner); 0.47 ps is spare
+# $(call view_guard,LEVEL,FOLDER)
+view_guard = $(PYTHON) flow/lib/view_guard.py --level $(1) --band $(VIEW_GUARD_$(1)) --reason "$(strip $(VIEW_GUARD_REASON_$(1)))" \
+    $(foreach role,$(VIEW_ROLES),--log $(2)/logs/signoff_view_$(role).log) --out $(2)/views/$(1)_view_guard.sdc
 
-$(TOP_VIEWS) &: $(TOP_BUILD)/views.sum
-	$(call top_view,SS,$(TOP_BUILD)/logs/views_slow.log)
-	$(call top_view,TT,$(TOP_BUILD)/logs/views_typical.log)
-	$(call top_view,FF,$(TOP_BUILD)/logs/views_fast.log)
+# $(call extraction,LEVEL,FOLDER)
+define extraction
+	@mkdir -p $(2)/logs
+	signoff run signoff/$(1).toml --only parasitics --out $(2)/extraction -j $(THREADS) > $(2)/logs/extraction.log 2>&1; \
+	    grep -q "^PASS  parasitics" $(2)/logs/extraction.log || { tail -20 $(2)/logs/extraction.log; exit 1; }
+	@grep -h "^PASS  parasitics" $(2)/logs/extraction.log
+endef
 
-views-pim_channel: $(TOP_VIEWS)
+$(PAIR_BUILD)/extraction.sum: FORCE $(PAIR_BUILD)/eco.def
+	$(call content_stamp,signoff/pim_bank_pair.toml signoff/pim_bank_pair.limits.toml $(PAIR_BUILD)/eco.def \
+	    $(MACRO_LEFS_LIST),"$(SIGNOFF_VERSION)")
+
+$(PAIR_EXTRACTION) &: $(PAIR_BUILD)/extraction.sum
+	$(call extraction,pim_bank_pair,$(PAIR_BUILD))
+
+$(TOP_BUILD)/extraction.sum: FORCE $(TOP_BUILD)/final.def $(PAIR_VIEWS)
+	$(call content_stamp,signoff/pim_channel.toml signoff/pim_channel.limits.toml $(TOP_BUILD)/final.def \
+	    $(PARTITION_LEF) $(MACRO_LEFS_LIST),"$(SIGNOFF_VERSION)")
+
+$(TOP_EXTRACTION) &: $(TOP_BUILD)/extraction.sum
+	$(call extraction,pim_channel,$(TOP_BUILD))
+
+# Timing views, one corner a session
+# The partition's view is its final netlist with its extraction. The top's view is
+# written flat, each partition copy as its netlist with the partition's extraction,
+# so that it holds no error of the partition's view. The partition's views in its
+# own folder stay those of its layout flow, which the top's layout was built with.
+VIEW_SCRIPTS := flow/lib/signoff_view.tcl flow/lib/view_guard.py flow/lib/kit_timing.tcl flow/lib/kit.tcl $(MACRO_LIBS_LIST)
+
+$(PAIR_BUILD)/signoff_views.sum: FORCE $(PAIR_EXTRACTION) $(PAIR_BUILD)/eco.v
+	$(call content_stamp,$(VIEW_SCRIPTS) constraints/pim_bank_pair.func.sdc $(PAIR_BUILD)/eco.v $(PAIR_EXTRACTION),"$(PNR_VERSION)" \
+	    "$(VIEW_GUARD_pim_bank_pair) $(VIEW_GUARD_REASON_pim_bank_pair)")
+
+$(PAIR_VIEWS) &: $(PAIR_BUILD)/signoff_views.sum
+	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/SS.spef,,,constraints/pim_bank_pair.func.sdc,SS,$(PAIR_BUILD)/views/pim_bank_pair_slow.lib,$(PAIR_BUILD)/logs/signoff_view_slow.log)
+	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/TT.spef,,,constraints/pim_bank_pair.func.sdc,TT,$(PAIR_BUILD)/views/pim_bank_pair_typical.lib,$(PAIR_BUILD)/logs/signoff_view_typical.log)
+	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/FF.spef,,,constraints/pim_bank_pair.func.sdc,FF,$(PAIR_BUILD)/views/pim_bank_pair_fast.lib,$(PAIR_BUILD)/logs/signoff_view_fast.log)
+	$(call view_guard,pim_bank_pair,$(PAIR_BUILD))
+
+$(TOP_BUILD)/signoff_views.sum: FORCE $(TOP_EXTRACTION) $(PAIR_EXTRACTION) $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v
+	$(call content_stamp,$(VIEW_SCRIPTS) constraints/pim_channel.func.sdc $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v \
+	    $(TOP_EXTRACTION) $(PAIR_EXTRACTION),"$(PNR_VERSION)" "$(VIEW_GUARD_pim_channel) $(VIEW_GUARD_REASON_pim_channel)")
+
+top_view_netlists := $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v
+$(TOP_LIBS) &: $(TOP_BUILD)/signoff_views.sum
+	$(call signoff_view,pim_channel,$(top_view_netlists),$(TOP_BUILD)/extraction/parasitics/SS.spef,pim_bank_pair,$(PAIR_BUILD)/extraction/parasitics/SS.spef,constraints/pim_channel.func.sdc,SS,$(TOP_BUILD)/views/pim_channel_slow.lib,$(TOP_BUILD)/logs/signoff_view_slow.log)
+	$(call signoff_view,pim_channel,$(top_view_netlists),$(TOP_BUILD)/extraction/parasitics/TT.spef,pim_bank_pair,$(PAIR_BUILD)/extraction/parasitics/TT.spef,constraints/pim_channel.func.sdc,TT,$(TOP_BUILD)/views/pim_channel_typical.lib,$(TOP_BUILD)/logs/signoff_view_typical.log)
+	$(call signoff_view,pim_channel,$(top_view_netlists),$(TOP_BUILD)/extraction/parasitics/FF.spef,pim_bank_pair,$(PAIR_BUILD)/extraction/parasitics/FF.spef,constraints/pim_channel.func.sdc,FF,$(TOP_BUILD)/views/pim_channel_fast.lib,$(TOP_BUILD)/logs/signoff_view_fast.log)
+	$(call view_guard,pim_channel,$(TOP_BUILD))
+
+# The top's abstract, from its final layout
+$(TOP_BUILD)/views.sum: FORCE $(TOP_BUILD)/final.odb
+	$(call content_stamp,flow/pim_channel/views.tcl $(TOP_SETTINGS) $(TOP_BUILD)/final.odb $(PARTITION_LEF),"$(PNR_VERSION)")
+
+$(TOP_BUILD)/pim_channel.lef: $(TOP_BUILD)/views.sum
+	$(call top_view,SS,$(TOP_BUILD)/logs/views_abstract.log)
+
+signoff-views-pim_bank_pair: $(PAIR_VIEWS)
+views-pim_channel: $(TOP_BUILD)/pim_channel.lef $(TOP_LIBS)
+.PHONY: signoff-views-pim_bank_pair views-pim_channel
 
 # Hand-off views of both levels
 # The parasitics are the sign-off run's where it judged the final layout, else
 # the flow's own extraction; the manifest says which.
 HANDOFF_DIR ?= $(BUILD)/handoff
 
-# $(call handoff_level,LEVEL,FOLDER,GDS,NETLIST,DEF,SPEF)
+# $(call handoff_level,LEVEL,FOLDER,GDS,NETLIST,DEF,SPEF): the abstract in FOLDER, the timing views in FOLDER/views
 handoff_level = --file $(1) $(1).gds $(3) --file $(1) $(1).lef $(2)/$(1).lef \
-    $(foreach role,slow typical fast,--file $(1) $(1)_$(role).lib $(2)/$(1)_$(role).lib) \
+    $(foreach role,slow typical fast,--file $(1) $(1)_$(role).lib $(2)/views/$(1)_$(role).lib) \
+    --file $(1) $(1)_view_guard.sdc $(2)/views/$(1)_view_guard.sdc \
     --file $(1) $(1).v $(4) \
     --spef $(1) $(SIGNOFF_DIR)/$(1) $(5) $(6)
 
@@ -214,7 +280,8 @@ define standalone_sdc
 	while [ $$# -ge 2 ]; do \
 	    mode=$$1; sdc=$$2; shift 2; \
 	    base=$(HANDOFF_WORK)/$(1).$$mode.base.sdc; \
-	    $(PYTHON) flow/lib/standalone_sdc.py base $$sdc --out $$base --clocks $$base.clocks || exit 1; \
+	    also=$$($(call sdc_also,$(1)) $$mode); \
+	    $(PYTHON) flow/lib/standalone_sdc.py base $$sdc $$also --out $$base --clocks $$base.clocks || exit 1; \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        role=$$(echo $$corner | sed 's/SS/slow/;s/TT/typical/;s/FF/fast/'); \
 	        spef=$(HANDOFF_DIR)/$(1)/$(1)_$$role.spef; [ -f $$spef ] || spef=$(HANDOFF_DIR)/$(1)/$(1).spef; \
@@ -226,7 +293,7 @@ define standalone_sdc
 	            || { tail -5 $$arrivals.log; exit 1; }; \
 	        grep -h "^clock arrival" $$arrivals.log; \
 	        name=$(1).$$mode.$$role.sdc; \
-	        $(PYTHON) flow/lib/standalone_sdc.py write $$sdc --arrivals $$arrivals \
+	        $(PYTHON) flow/lib/standalone_sdc.py write $$sdc $$also --arrivals $$arrivals \
 	            --layout "the hand-off's $(1).v and $$(basename $$spef)" --out $(HANDOFF_DIR)/$(1)/$$name || exit 1; \
 	        generated="$$generated --generated $(1) $$name $$sdc"; \
 	    done; \
@@ -234,7 +301,7 @@ define standalone_sdc
 	$(PYTHON) flow/lib/handoff.py --out $(HANDOFF_DIR) --append $$generated
 endef
 
-handoff: final-pim_bank_pair final-pim_channel views-pim_channel
+handoff: final-pim_bank_pair signoff-views-pim_bank_pair final-pim_channel views-pim_channel
 	$(PYTHON) flow/lib/handoff.py --out $(HANDOFF_DIR) \
 	    $(call handoff_level,pim_bank_pair,$(PAIR_BUILD),$(PAIR_BUILD)/eco.gds,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/eco.def,$(PAIR_BUILD)/eco.spef) \
 	    $(call handoff_level,pim_channel,$(TOP_BUILD),$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.v,$(TOP_BUILD)/final.def,$(TOP_BUILD)/final.spef)
@@ -251,13 +318,42 @@ handoff-sdc: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_CHECK_CORNERS ?= SS FF
 
-handoff-check: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
-	$(PYTHON) checks/handoff.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_DIR) --kit $(BUILD)/kit \
-	    --work $(HANDOFF_CHECK_DIR) --report $(HANDOFF_CHECK_DIR)/report.txt --block pim_channel --partition pim_bank_pair \
-	    $(foreach level,$(LEVELS),$(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join("--mode $(level) " + mode["name"] + " " + sdc for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] for sdc in mode["sdc"]))' signoff/$(level).toml)) \
-	    $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner)) --sta $(STA)
+HANDOFF_READ_BACK = $(PYTHON) checks/handoff.py --signoff $(SIGNOFF_DIR) --kit $(BUILD)/kit \
+    --block pim_channel --partition pim_bank_pair --sta $(STA)
 
-.PHONY: flat-timing views-pim_channel handoff handoff-sdc handoff-check
+# The read-back, then the same read-back seen to fail on spoiled copies of the set, then the
+# views against flat timing; every step runs, and any failure fails the target
+handoff-check: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
+	@failed=0; \
+	$(HANDOFF_READ_BACK) --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR) --report $(HANDOFF_CHECK_DIR)/report.txt \
+	    $(foreach level,$(LEVELS),$(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join("--mode $(level) " + mode["name"] + " " + mode["sdc"][0] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(level).toml)) \
+	    $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner)) || failed=1; \
+	$(PYTHON) checks/handoff_bad_inputs.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR)/bad_inputs \
+	    --report $(HANDOFF_CHECK_DIR)/bad_inputs.txt --check $(HANDOFF_READ_BACK) || failed=1; \
+	$(MAKE) --no-print-directory view-accuracy || failed=1; \
+	exit $$failed
+
+# Each level's timing view against flat timing of that level, and the partition's view inside
+# the top against the flat top, port group by port group, from the hand-off set. The bar: no
+# group reads better in a view than flat, none more than VIEW_BAR ps worse.
+VIEW_ACCURACY_DIR ?= $(BUILD)/view_accuracy
+VIEW_ACCURACY_CORNERS ?= SS TT FF
+VIEW_ACCURACY_MODES ?= func shift
+VIEW_BAR ?= 15
+# The guard band that the view side reads, in each level's folder; empty for none
+VIEW_ACCURACY_GUARD ?= {level}_view_guard.sdc
+PAIR_PORT_GROUPS := rd=rd_data*;wb=wb_data*;bc=bc_*;sel=sel_*;ro=ro_data*;rst_n=rst_n;scan_in=scan_in*;scan_out=scan_out*
+TOP_PORT_GROUPS := bank_rd=bank_rd_*;bank_wb=bank_wb_*;gdb_wr=gdb_wr_*;gdb_rd=gdb_rd_*;cmd=cmd_*;ring_in=ring_in_*;ring_out=ring_out_*;scan_in=scan_in*;scan_out=scan_out*
+
+view-accuracy: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
+	$(PYTHON) checks/view_accuracy.py --handoff $(HANDOFF_DIR) --kit $(BUILD)/kit --work $(VIEW_ACCURACY_DIR) \
+	    --report $(VIEW_ACCURACY_DIR)/report.txt --bar $(VIEW_BAR) --guard "$(VIEW_ACCURACY_GUARD)" \
+	    --level pim_bank_pair "$(PAIR_PORT_GROUPS)" --level pim_channel "$(TOP_PORT_GROUPS)" \
+	    --partition pim_channel pim_bank_pair --nested pim_channel pim_bank_pair "$(PAIR_PORT_GROUPS)" \
+	    $(foreach mode,$(VIEW_ACCURACY_MODES),--mode $(mode)) $(foreach corner,$(VIEW_ACCURACY_CORNERS),--corner $(corner)) \
+	    --timer "$(VIEW_ACCURACY_TIMER)" --jobs 3 --threads $(THREADS)
+
+.PHONY: flat-timing views-pim_channel handoff handoff-sdc handoff-check view-accuracy
 
 # Sign-off of every level
 # Both levels are rebuilt to GDS, partition first, ECOs included. Then each
@@ -267,7 +363,7 @@ handoff-check: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 # While the wiring is tested, SIGNOFF_ONLY narrows the runs to some groups,
 # SIGNOFF_BUILD= leaves the layouts as they stand and SIGNOFF_DIR moves the
 # runs' outputs.
-SIGNOFF_BUILD ?= final-pim_bank_pair final-pim_channel
+SIGNOFF_BUILD ?= final-pim_bank_pair signoff-views-pim_bank_pair final-pim_channel
 SIGNOFF_ONLY ?=
 SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing
 SIGNOFF_CHECK_INPUTS := CHECK_PARTITION_DEF=$(PAIR_BUILD)/eco.def CHECK_TOP_DEF=$(TOP_BUILD)/final.def \
@@ -331,7 +427,10 @@ ci:
 	test -z "$$failed"
 
 # Every mode of a level, as its sign-off configuration lists them: mode name, then SDC
-sdc_modes = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(mode["name"] + " " + sdc for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] for sdc in mode["sdc"]))' signoff/$(1).toml)
+# Each mode's first SDC, the one that synthesis, the layout flow and flat timing read; sign-off
+# and the hand-off read the mode's further SDCs after it: $$($(call sdc_also,LEVEL) MODE) gives them as --also options
+sdc_modes = $(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join(mode["name"] + " " + mode["sdc"][0] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(1).toml)
+sdc_also = $(PYTHON) -c 'import sys, tomllib; print(" ".join("--also " + sdc for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"] if mode["name"] == sys.argv[2] for sdc in mode["sdc"][1:]))' signoff/$(1).toml
 
 # Scan outputs are driven by the stitched chains, while the RTL ties them low
 PAIR_SCAN_OUTPUTS := scan_out

@@ -112,6 +112,66 @@ def south_group(name):
     return None
 
 
+LIBERTY_PIN = re.compile(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)')
+LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)')
+
+
+def liberty_pins(path, block):
+    """Bit pins of the block's cell in a Liberty file, read as text."""
+    pins = set()
+    inside = False
+    for line in Path(path).read_text().splitlines():
+        cell = LIBERTY_CELL.match(line)
+        if cell:
+            inside = cell.group(1) == block
+            continue
+        match = LIBERTY_PIN.match(line) if inside else None
+        if match:
+            pins.add(match.group(1))
+    return pins
+
+
+def south_order(ports):
+    """The south edge's pins west to east as the specification orders them: pair 0 to 3, the bus
+    and command port as one group, pair 4 to 7. Within pair p, lane i's read byte and then its
+    write-back byte, bits ascending (bits 256p+8i to 256p+8i+7 of each port), lanes ascending."""
+    order = []
+    bus = sorted(bit for bit in port_bits(ports) if bit.startswith(("gdb_", "cmd_")))
+    for pair in range(8):
+        if pair == 4:
+            order.append(("group", frozenset(bus)))
+        for lane in range(32):
+            for port in ("bank_rd_data", "bank_wb_data"):
+                for bit in range(8):
+                    order.append(("pin", f"{port}[{256 * pair + 8 * lane + bit}]"))
+    return order
+
+
+def check_south_bits(report, pins, ports):
+    """Bit by bit against south_order: every pin in its place, the bus and command group whole."""
+    south = sorted((xmin, name) for name, (_, _, xmin, ymin, _, _) in pins.items() if ymin <= 1e-6)
+    names = [name for _, name in south]
+    expected = south_order(ports)
+    at = 0
+    misplaced = []
+    for kind, item in expected:
+        if kind == "pin":
+            if at >= len(names) or names[at] != item:
+                misplaced.append(f"{item} expected at place {at}, found {names[at] if at < len(names) else 'nothing'}")
+            at += 1
+        else:
+            found = set(names[at:at + len(item)])
+            if found != item:
+                misplaced.append(f"the bus and command group at places {at} to {at + len(item) - 1} holds "
+                                 f"{len(found - item)} other pins and misses {len(item - found)}")
+            at += len(item)
+    if at != len(names):
+        misplaced.append(f"{len(names)} pins on the south edge, {at} expected")
+    report.check(not misplaced, f"south edge bit by bit in the specification's order ({len(names)} pins)"
+                 if not misplaced else f"south edge out of the specification's order at {len(misplaced)} places: "
+                 + "; ".join(misplaced[:3]))
+
+
 def check_pins(report, table, ports, block):
     size = None
     pins = {}
@@ -168,8 +228,10 @@ def check_pins(report, table, ports, block):
                  if not overlaps else
                  "south edge out of order: " + ", ".join(f"{labels[first]} reaches past the start of {labels[second]}"
                                                          for first, second in overlaps))
+    check_south_bits(report, pins, ports)
     if size:
         report.note(f"      abstract {size[0]:.3f} by {size[1]:.3f} um")
+    return signal_pins
 
 
 def manifest_rows(handoff):
@@ -261,6 +323,8 @@ def main():
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--no-link", action="store_true", help="leave out the two-copy link and the pin checks")
+    parser.add_argument("--no-timing", action="store_true", help="leave out the timing of each level")
     arguments = parser.parse_args()
 
     Path(arguments.work).mkdir(parents=True, exist_ok=True)
@@ -275,7 +339,9 @@ def main():
     block = arguments.block
     folder = handoff / block
     ports = netlist_ports(folder / f"{block}.v", block)
-    if report.check(bool(ports), f"{block}.v declares the ports of {block} ({len(ports)} names)"):
+    if arguments.no_link:
+        report.note("the two-copy link and the pin checks are left out (--no-link)")
+    elif report.check(bool(ports), f"{block}.v declares the ports of {block} ({len(ports)} names)"):
         netlist = Path(arguments.work) / "logic_die.v"
         two_copies(ports, block, netlist)
         table = Path(arguments.work) / "link.tsv"
@@ -289,11 +355,26 @@ def main():
         if report.check(code == 0 and not warnings and table.is_file(),
                         "two-copy netlist links against the LEF and Liberty" if code == 0 and not warnings else
                         f"link failed ({warnings[0].strip() if warnings else 'exit ' + str(code)}), see {log}"):
-            check_pins(report, table, ports, block)
+            signal_pins = check_pins(report, table, ports, block)
+            # Every corner's Liberty, read as text, against the abstract
+            for role in (ROLES.values() if signal_pins is not None else []):
+                library = folder / f"{block}_{role}.lib"
+                if not report.check(library.is_file(), f"{library.name} is in the hand-off"):
+                    continue
+                found = liberty_pins(library, block)
+                only_lef = sorted(signal_pins - found)
+                only_lib = sorted(found - signal_pins)
+                report.check(not only_lef and not only_lib,
+                             f"LEF and {library.name} pins agree ({len(found)} pins)" if not only_lef and not only_lib else
+                             f"LEF and {library.name} pins differ: {len(only_lef)} only in the LEF ({', '.join(only_lef[:4])}), "
+                             f"{len(only_lib)} only in the Liberty ({', '.join(only_lib[:4])})")
 
     # Timing of each level, mode and corner
     results = []
-    for level in sorted({level for level, _, _ in arguments.mode}, key=lambda name: name != arguments.partition):
+    if arguments.no_timing:
+        report.note("the timing of each level is left out (--no-timing)")
+    for level in sorted({level for level, _, _ in arguments.mode} if not arguments.no_timing else [],
+                        key=lambda name: name != arguments.partition):
         summary = Path(arguments.signoff) / level / "report.json"
         if not report.check(summary.is_file(), f"{level}: sign-off report {summary} exists"):
             continue

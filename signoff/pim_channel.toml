@@ -9,23 +9,24 @@ gds = "build/pim_channel/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pim_channel.func.sdc"]
+sdc = ["constraints/pim_channel.func.sdc", "constraints/pim_channel.views.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pim_channel.shift.sdc"]
+sdc = ["constraints/pim_channel.shift.sdc", "constraints/pim_channel.views.sdc"]
 
 # The kit ships only an empty stub of this SRAM
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
-# The hardened partition, with the views that its own flow writes
+# The hardened partition: the abstract from its flow, and the timing views written from its
+# final netlist and the sign-off extraction (make signoff-views-pim_bank_pair)
 [[macro]]
 name = "pim_bank_pair"
 lef = "build/pim_bank_pair/pim_bank_pair.lef"
 gds = "build/pim_bank_pair/eco.gds"
-lib = { slow = "build/pim_bank_pair/pim_bank_pair_slow.lib", typical = "build/pim_bank_pair/pim_bank_pair_typical.lib", fast = "build/pim_bank_pair/pim_bank_pair_fast.lib" }
+lib = { slow = "build/pim_bank_pair/views/pim_bank_pair_slow.lib", typical = "build/pim_bank_pair/views/pim_bank_pair_typical.lib", fast = "build/pim_bank_pair/views/pim_bank_pair_fast.lib" }
 
 # Scan chain ends in the functional mode, where they carry the command port's budget
 [[timing.port]]

@@ -40,6 +40,27 @@ def base_sdc(lines):
     return text, sorted(set(calls.values()))
 
 
+SOURCE = re.compile(r"^\s*source\s+(\S+)\s*(#.*)?$")
+
+
+def inlined(path, depth=0):
+    """The lines of an SDC with every file that it sources, other than the arrival helper, written in."""
+    if depth > 4:
+        raise SdcError(f"{path}: sources nested too deep")
+    if not Path(path).is_file():
+        raise SdcError(f"{path} is missing")
+    text = []
+    for line in Path(path).read_text().splitlines():
+        match = SOURCE.match(line)
+        if match and not HELPER_SOURCE.match(line):
+            text.append(f"# Written in from {match.group(1)}")
+            text += inlined(match.group(1), depth + 1)
+            text.append(f"# End of {match.group(1)}")
+        else:
+            text.append(line)
+    return text
+
+
 def read_arrivals(path):
     """{clock: (corner, registers, mean, pin, early, late)} from the measuring session."""
     arrivals = {}
@@ -130,24 +151,28 @@ def main():
     base.add_argument("sdc")
     base.add_argument("--out", required=True)
     base.add_argument("--clocks", required=True, help="file for the names of the measured clocks")
+    base.add_argument("--also", action="append", default=[], help="an SDC that the mode reads after the first")
     write = commands.add_parser("write", help="the stand-alone constraints")
     write.add_argument("sdc")
     write.add_argument("--arrivals", required=True)
     write.add_argument("--layout", required=True, help="what the arrivals were measured on, for the title line")
     write.add_argument("--generator", default="make handoff (flow/lib/standalone_sdc.py)")
     write.add_argument("--out", required=True)
+    write.add_argument("--also", action="append", default=[], help="an SDC that the mode reads after the first")
     arguments = parser.parse_args()
 
-    lines = Path(arguments.sdc).read_text().splitlines()
     try:
+        lines = inlined(arguments.sdc)
+        for also in arguments.also:
+            lines += ["", f"# Read after {arguments.sdc}: {also}"] + inlined(also)
         if arguments.command == "base":
             text, clocks = base_sdc(lines)
             if not clocks:
                 raise SdcError("the constraints measure no clock arrival, so they stand alone already")
             Path(arguments.clocks).write_text(" ".join(clocks) + "\n")
         else:
-            text = standalone_sdc(lines, read_arrivals(arguments.arrivals), arguments.sdc, arguments.generator,
-                                  arguments.layout)
+            text = standalone_sdc(lines, read_arrivals(arguments.arrivals),
+                                  " and ".join([arguments.sdc] + arguments.also), arguments.generator, arguments.layout)
     except SdcError as error:
         print(f"FAIL {arguments.sdc}: {error}")
         return 1
