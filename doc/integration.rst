@@ -19,12 +19,28 @@ and corner with the reference register's clock arrival written in as
 numbers. ``make handoff-check`` reads the set back as an integrator would
 (top run record 07).
 
-The Liberty views are written from the routed layout, one corner per
-session, from an SDC without driving cells, so the clock port's own driver is
-not counted into every arc. Timing through the SRAM macros rests on their
+The Liberty views are written from each level's final netlist and the
+sign-off command's own extraction of its layout, one corner a session, from
+the functional SDC without port drivers, so that the clock port's own driver
+is not counted into every arc. ``pim_channel``'s view is written flat: each
+partition copy is the partition's netlist with the partition's extraction,
+not the partition's view. Timing through the SRAM macros rests on their
 typical-only view with a 10% derate, so every figure that involves them is
 an estimate: the partitions' operand reads, the bank read and write-back
 paths into and out of them, their power and the static drop.
+
+Each level's views come with a guard band, ``LEVEL_view_guard.sdc``, which
+the view writer makes from the same sessions: 1 ps for ``pim_channel`` and
+4 ps for ``pim_bank_pair``. A timer that reads a view sources that file after
+its own clocks, uncertainty and derates, and calls the procedure in it with
+the instances that the view times and its own setup and hold uncertainty and
+early and late derates. Each check at the view's inputs then takes the
+uncertainty plus the band at the view's clock pins, and each clock-to-output
+arc the derates widened so that it moves by at least the band. The band
+covers what is left between a view and flat timing of the same layout (see
+*View accuracy* below). Our stand-alone SDC of ``pim_channel`` holds the
+partitions' band written in, since it times the top with the partitions as
+their views.
 
 The kit's stock sequential Liberty files carry a ``when`` condition on the
 clock gates' clock arcs. OpenSTA cannot show that condition true, drops the
@@ -80,15 +96,79 @@ early arrival to latest late arrival):
      - 39.4 to 52.0 ps
      - 31.6 to 42.6 ps
 
-Inside the block the partitions are timed from their own Liberty views. On
-the paths across a partition's edge these views agree with flat timing
-within 3 ps on the broadcast, select, reset and readout pins. On the bank
-read and scan inputs, which end at registers right behind the pins, a view
-reads setup 14 to 26 ps worse and hold 13.6 ps better than flat timing, and
-on the write-back outputs hold 10.5 ps worse (top run record 08). The block's
-sign-off therefore rests on flat timing for hold on the bank read inputs,
-where it passes at +7.4 ps at FF. The view of ``pim_channel`` itself was not
-compared with flat timing of the die.
+View accuracy
+-------------
+
+``make view-accuracy`` (run by ``make handoff-check``) times each level's
+view against flat timing of the same level from the hand-off set, under the
+same stand-alone SDC, at SS, TT and FF in ``func`` and ``shift``: flat is the
+level's netlist with its extraction (``pim_channel`` with every partition as
+its netlist and extraction), view is one instance of the Liberty view. It
+also times the top with the partitions as their views, as the block's
+sign-off does, against the top flat. The figures are the view's worst slack
+less flat timing's over the port groups (``bank_rd_``, ``bank_wb_``,
+``gdb_wr_``, ``gdb_rd_``, ``cmd_``, ``ring_in_``, ``ring_out_``,
+``scan_in`` and ``scan_out`` at the top; ``rd_``, ``wb_``, ``bc_``, ``sel_``,
+``ro_``, ``rst_n``, ``scan_in`` and ``scan_out`` at the partition), both
+modes, in ps; a negative figure reads worse in the view (top run record 11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Setup, view less flat
+     - Hold, view less flat
+   * - ``pim_channel``
+     - SS
+     - -5.9 to -0.5
+     - -3.4 to -1.2
+   * - ``pim_channel``
+     - TT
+     - -5.9 to -0.5
+     - -3.3 to -1.2
+   * - ``pim_channel``
+     - FF
+     - -5.9 to -0.6
+     - -3.7 to -1.1
+   * - ``pim_bank_pair``
+     - SS
+     - -7.4 to -3.9
+     - -4.6 to -1.1
+   * - ``pim_bank_pair``
+     - TT
+     - -7.0 to -4.0
+     - -4.6 to -3.8
+   * - ``pim_bank_pair``
+     - FF
+     - -6.7 to -3.9
+     - -4.4 to -3.9
+   * - ``pim_bank_pair`` inside the top
+     - SS
+     - -8.0 to -3.9
+     - -4.6 to -4.0
+   * - ``pim_bank_pair`` inside the top
+     - TT
+     - -7.1 to -3.9
+     - -4.6 to -4.0
+   * - ``pim_bank_pair`` inside the top
+     - FF
+     - -10.4 to -3.9
+     - -4.6 to -4.0
+
+No group reads better in a view than flat, and none more than 15 ps worse.
+Without the bands the views read up to 0.53 ps better than flat timing at
+the top (``scan_in`` setup, SS) and 2.9 ps better at the partition (``rd``
+hold, SS, where the port driver meets one lumped pin capacitance in the view
+and the extracted net behind the pin in flat timing). Shift reads as func on
+every hold line and within 0.1 ps on setup, so the ``func`` view serves both
+modes.
+
+The reset ports are not covered. ``rst_n`` and ``ring_rst_n`` carry a bound
+of one period that ignores clock latency (``set_max_delay
+-ignore_clock_latency``), and a view's check holds the latency, so the view
+reads that bound 31 ps (FF) to 52 ps (SS) better than flat timing. The die
+should take the reset ports' bound from the stand-alone SDC on the netlist.
 
 Resets
 ------
