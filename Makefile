@@ -219,7 +219,7 @@ $(TOP_EXTRACTION) &: $(TOP_BUILD)/extraction.sum
 # own folder stay those of its layout flow, which the top's layout was built with.
 VIEW_SCRIPTS := flow/lib/signoff_view.tcl flow/lib/view_guard.py flow/lib/kit_timing.tcl flow/lib/kit.tcl $(MACRO_LIBS_LIST)
 
-$(PAIR_BUILD)/signoff_views.sum: FORCE $(PAIR_EXTRACTION) $(PAIR_BUILD)/eco.v
+$(PAIR_BUILD)/signoff_views.sum: FORCE $(PAIR_EXTRACTION) $(PAIR_BUILD)/eco.v $(BUILD)/kit/liberty/done
 	$(call content_stamp,$(VIEW_SCRIPTS) constraints/pim_bank_pair.func.sdc $(PAIR_BUILD)/eco.v $(PAIR_EXTRACTION),"$(PNR_VERSION)" \
 	    "$(VIEW_GUARD_pim_bank_pair) $(VIEW_GUARD_REASON_pim_bank_pair)")
 
@@ -229,7 +229,8 @@ $(PAIR_VIEWS) &: $(PAIR_BUILD)/signoff_views.sum
 	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/FF.spef,,,constraints/pim_bank_pair.func.sdc,FF,$(PAIR_BUILD)/views/pim_bank_pair_fast.lib,$(PAIR_BUILD)/logs/signoff_view_fast.log)
 	$(call view_guard,pim_bank_pair,$(PAIR_BUILD))
 
-$(TOP_BUILD)/signoff_views.sum: FORCE $(TOP_EXTRACTION) $(PAIR_EXTRACTION) $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v
+$(TOP_BUILD)/signoff_views.sum: FORCE $(TOP_EXTRACTION) $(PAIR_EXTRACTION) $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v \
+    $(BUILD)/kit/liberty/done
 	$(call content_stamp,$(VIEW_SCRIPTS) constraints/pim_channel.func.sdc $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v \
 	    $(TOP_EXTRACTION) $(PAIR_EXTRACTION),"$(PNR_VERSION)" "$(VIEW_GUARD_pim_channel) $(VIEW_GUARD_REASON_pim_channel)")
 
