@@ -24,6 +24,14 @@ def rename_in_lef(text, old, new):
     return result, count == 1 and ends == 1
 
 
+def swap_in_lef(text, first, second):
+    """The abstract with two pins' names swapped, so that each stands where the other should."""
+    swapped = rename_in_lef(text, first, "swap_placeholder")
+    swapped = rename_in_lef(swapped[0], second, first) if swapped[1] else (text, False)
+    swapped = rename_in_lef(swapped[0], "swap_placeholder", second) if swapped[1] else (text, False)
+    return swapped
+
+
 def rename_in_liberty(text, old, new):
     result, count = re.subn(rf'pin\s*\(\s*"?{re.escape(old)}"?\s*\)', f'pin("{new}")', text)
     return result, count == 1
@@ -66,6 +74,9 @@ def main():
          rf"^FAIL\s+LEF and {block}_fast\.lib pins differ: 1 only in the LEF \({pin}\)"),
         ("a port renamed in the netlist", f"{block}/{block}.v", lambda text: rename_in_netlist(text, pin, pin + "_x"),
          ["--no-timing"], r"^FAIL .*(LEF and netlist pins differ|link failed)"),
+        ("two south-edge pins swapped in the abstract", f"{block}/{block}.lef",
+         lambda text: swap_in_lef(text, "bank_rd_data[0]", "bank_rd_data[1]"), ["--no-timing"],
+         r"^FAIL\s+south edge out of the specification's order at 2 places: bank_rd_data\[0\] expected at place 0"),
         ("a stand-alone SDC 2 ps off sign-off's hold", f"{partition}/{partition}.func.slow.sdc",
          lambda text: raise_hold_uncertainty(text, "8", "10"), ["--no-link"] + timing,
          r"^FAIL\s+pim_bank_pair func SS hold: sign-off \S+ ps, stand-alone \S+ ps, gap -\d+\.\d+ ps"),

@@ -17,7 +17,14 @@ SDCs. Our own SDCs place the port budgets with the sign-off command's helper,
 which an integrator's timer lacks, so the hand-off holds one SDC for each mode
 and corner with the reference register's clock arrival written in as
 numbers. ``make handoff-check`` reads the set back as an integrator would
-(top run record 07).
+(top run record 07): two copies link against the LEF and the slow Liberty,
+the pins of the LEF, of each corner's Liberty and of the netlist agree, the
+south edge holds its pins in order, and each stand-alone SDC gives the
+sign-off run's worst setup and hold within 1 ps. The same target spoils
+copies of the set (a pin renamed in the LEF, in the fast Liberty and in the
+netlist, two south-edge pins swapped, and a stand-alone SDC 2 ps off) and
+passes only if the read-back fails on each, and then compares the views with flat timing (*View
+accuracy*).
 
 The Liberty views are written from each level's final netlist and the
 sign-off command's own extraction of its layout, one corner a session, from
@@ -56,7 +63,13 @@ The block is a long rectangle placed with its south edge against the memory
 die's column I/O strip. Every bank port, the global data bus and the command
 port sit on the south edge in the strip's order: bank pair 0 (banks 0 and 1)
 at the west end to pair 7 at the east end, and the bus and command pins
-between pairs 3 and 4. The bank pins of pair p lie exactly below partition
+between pairs 3 and 4. Within pair p the lanes run west to east, and lane
+i's pins are, west to east, ``bank_rd_data[256p+8i]`` to
+``bank_rd_data[256p+8i+7]`` and then ``bank_wb_data[256p+8i]`` to
+``bank_wb_data[256p+8i+7]``: the read and write-back bytes of the lane side
+by side, as the design plan places them. ``make handoff-check`` reads the
+abstract back and checks this order pin by pin, the bus and command pins as
+one group. The bank pins of pair p lie exactly below partition
 p's own pins, so the die's wires to the strip should run straight north. The
 register ring, both clocks, both resets and the scan ports enter on the north
 edge, with the clocks at the middle.

@@ -77,6 +77,12 @@ The release bars added nothing that failed: the pending list is empty, and
 the top's run again passed its six planted faults, DRC on its sampled
 windows and the record.
 
-Not run in this record: ``make prove-mutants``, whose ring job is open (see
-the testbench notes), and DRC beyond the windows that the sign-off deck
-samples (36 of 88 at the partition, 216 of 1,078 at the top).
+Not run in this record: ``make prove-mutants``, and DRC beyond the windows
+that the sign-off deck samples (36 of 88 at the partition, 216 of 1,078 at
+the top). An earlier text of this record called the mutant proofs' ring job
+open; it was closed before these runs (commits ``9c4859d`` and
+``d0c00c4``). ``make prove-mutants`` passed at ``d0c00c4``, finishing at
+08:54 UTC on 2026-12-25 after 5.6 minutes, and again at ``2994e9a``,
+started at 11:55 UTC the same day, in 10.0 minutes, both proofs of the
+survivors passing and both controls giving counterexamples (top run record
+12).
