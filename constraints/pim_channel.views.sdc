@@ -6,11 +6,18 @@
 # with the uncertainty and derates of the mode's SDC. Synthesis, the layout flow and flat timing
 # read the mode's SDC alone: the layout was built with the partition's layout views, and flat
 # timing reads the partitions as netlists.
-# A copy read as a netlist, as in flat timing with these constraints, takes no band, nor does one
-# with no timing view at all, as before layout.
+# The band applies to a copy that links to one of the views (libraries pim_bank_pair_slow,
+# _typical and _fast). A copy read as a netlist, as in flat timing with these constraints, takes
+# none, nor does one that links to another library, as the sign-off command's stand-in for an
+# unbuilt block before layout.
 set partition_views {}
 foreach partition [get_cells -quiet -filter "ref_name == pim_bank_pair" *] {
-    if {![get_property $partition is_hierarchical] && [get_property $partition liberty_cell] ni {{} NULL}} {
+    if {[get_property $partition is_hierarchical]} {
+        continue
+    }
+    set cell [get_property $partition liberty_cell]
+    if {$cell ni {{} NULL} && [get_name [get_property $cell library]] in
+            {pim_bank_pair_slow pim_bank_pair_typical pim_bank_pair_fast}} {
         lappend partition_views $partition
     }
 }
