@@ -159,6 +159,57 @@ partition's view. Written flat, the top's arc is 226.52 and the path reads
 to 9 ps better and hold 6 to 10 ps worse, all within 0.6 ps once the view is
 written flat (tables below).
 
+**Top, write-back output, SS setup** (``bank_wb_data[1883]``, partition 7,
+func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Flat
+     - Partitions as 1.0 views
+     - 1.0 view of the top
+     - Mended view of the top
+   * - Slack
+     - +189.08
+     - +178.13
+     - +190.55 (+1.47)
+     - +187.92 (-1.16)
+   * - Clock arrival that the arc assumes: from the ``clk`` port through the
+       top's tree (245.1 to the partition's pin), the partition and the port
+       buffer, nominal
+     - 769.3
+     - 779.7 (the partition's arc 9 ps long, as above)
+     - 767.5
+     - 769.7
+   * - OCV derates: the whole arc, 5%, as flat derates every cell and net
+     - 39.06 of slack
+     - 39.58
+     - 38.99
+     - 39.12
+   * - Common-path credit
+     - 0 (a port path)
+     - 0
+     - 0
+     - 0
+   * - Clock driver into the ``clk`` port
+     - 12.53 into 6.17 fF of net
+     - 12.53
+     - 12.91 into 6.00 fF lumped
+     - 13.22
+   * - Slew at the ``clk`` port
+     - 33.3
+     - 33.3
+     - 31.7
+     - 32.3
+
+Composed from the partition's 1.0 view the path reads 10.9 ps worse than
+flat, the partition view's long arc; the 1.0 view of the top, written from
+that composition, reads 1.5 ps better than flat. Its arc is 12.2 ps shorter
+than the composition, which is the nesting again. Written flat, the arc is
+within 0.4 ps of flat timing and the path reads 1.2 ps worse (its clock
+driver into one lumped pin reads 0.7 ps slower).
+
 The mend
 --------
 
