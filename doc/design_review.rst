@@ -101,3 +101,23 @@ Second round
      - medium
      - An abort ends issue at the next core clock edge, strobe or not, and ``RUN_ACTIVE`` falls when the micro-ops in flight have completed
      - ``dr_cases``
+
+Release 1.0.1
+-------------
+
+The plan for release 1.0.1 came with one case on the timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The partition's view reads hold on the bank read and scan inputs 13.6 ps better than flat timing, ``wb_data`` setup 5.8 ps better, and ``bc_``, ``sel_``, ``rst_n`` and ``scan_out`` hold 1 to 2 ps better; these are residues of the timing model, so a bar of "never better" cannot close by mending one cause
+     - high
+     - Under the same budgets the views were measured again (top run record 10); the views are written from the sign-off extraction, the top's flat, and what is left is covered by a guard band a level (4 ps partition, 1 ps top) that every user of the views reads
+     - ``make view-accuracy`` (every port group, SS, TT and FF, func and shift, both levels and the partitions inside the top; top run record 11), run by ``make handoff-check``

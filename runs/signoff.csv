@@ -22,7 +22,7 @@ pim_channel,hold_slack_ns,0.010527
 pim_channel,max_delays_ns,0.938
 pim_channel,period_ns,0.938
 pim_channel,power_mw,261.534
-pim_channel,setup_slack_ns,0.097731
+pim_channel,setup_slack_ns,0.097227
 pim_channel,synth_cells,4982
 pim_channel,timed_endpoints,19990
 pim_channel,wire_length_um,441181

@@ -59,7 +59,7 @@ Summary
      - -15.1 (``rd`` shift SS) to +0.1 (``scan_out`` FF)
      - -0.9 (``wb`` TT) to +2.6 (``scan_out`` SS)
 
-128 of the 156 lines fail the bar, 8 of them by reading more than 15 ps
+128 of the 150 lines fail the bar, 8 of them by reading more than 15 ps
 worse (``bank_rd`` setup at every corner and mode of the top's view, and
 ``rd`` setup at SS, both modes, with the partitions as views inside the top). Shift reads as func on every hold line, and on the
 setup lines up to 0.01 ps, because the views are written in ``func`` and the
@@ -236,9 +236,3 @@ Table
     pim_bank_pair in pim_channel shift FF     rst_n      input    9597.476   9595.896  -1.580    127.796    129.062  +1.266  hold +1.266 better
     pim_bank_pair in pim_channel shift FF     scan_in    input    4803.156   4801.323  -1.833     37.057     38.785  +1.728  hold +1.728 better
     pim_bank_pair in pim_channel shift FF     scan_out   output   4848.405   4848.513  +0.108     68.368     68.074  -0.294  setup +0.108 better
-    pim_bank_pair setup: difference from -14.631 ps (rd shift SS) to +0.013 ps (scan_out shift FF)
-    pim_bank_pair hold: difference from -0.917 ps (wb func FF) to +3.391 ps (rd func SS)
-    pim_channel setup: difference from -24.565 ps (bank_rd func SS) to +9.269 ps (scan_out shift FF)
-    pim_channel hold: difference from -10.594 ps (bank_wb func SS) to +12.674 ps (bank_rd func SS)
-    pim_bank_pair in pim_channel setup: difference from -15.094 ps (rd shift SS) to +0.108 ps (scan_out shift FF)
-    pim_bank_pair in pim_channel hold: difference from -0.862 ps (wb func TT) to +2.599 ps (scan_out func SS)
