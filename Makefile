@@ -116,6 +116,9 @@ $(LAYOUT_STAGES):
 include checks/checks.mk
 include formal/mutants/mutants.mk
 
+# Release 1.1, made as an ECO
+include eco/eco.mk
+
 # Sign-off outputs of each level, where signoff run puts them
 SIGNOFF_DIR ?= $(BUILD)/signoff
 

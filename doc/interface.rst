@@ -12,6 +12,12 @@ on the bank write-back ports or on the global data bus.
 This page is what verification works from. Every cycle number here is a
 rising edge of ``clk`` unless it names ``ring_clk``.
 
+It describes release 1.1. Release 1.1 adds the ReLU of the requantizer
+(``SHIFT.RELU``), the read-only register ``FEATURES`` and the partition input
+``bc_relu``; everything marked *1.1* is absent from releases 1.0 and 1.0.1,
+which behave as this page says with ``RELU`` clear, read ``SHIFT`` bit 7 and
+address 0x0C as zero, and have no ``bc_relu``.
+
 Cycle numbering
 ---------------
 
@@ -308,6 +314,10 @@ layout.
      - 5
      - in
      - Requantizer shift, from the ``SHIFT`` register
+   * - ``bc_relu``
+     - 1
+     - in
+     - *1.1*: ReLU on write-back, from ``SHIFT.RELU`` (north edge)
    * - ``sel_wr``
      - 1
      - in
@@ -353,6 +363,11 @@ of *Timing of a step*):
    * - ``k+6``
      - Accumulators hold the new sum. Close flag: holding row loaded at the edge that ends this cycle
 
+``bc_relu`` is a ``bc_`` input like ``bc_shift``: the top drives it from
+the same broadcast registers in the same cycle as ``bc_shift``, and the
+partition takes it into the same input register, so it reaches the lanes
+in the same cycle as the shift field and has the same input budget.
+
 ``ro_data`` is zero in every cycle that does not follow a cycle with
 ``sel_ro`` in the input register. ``wb_data`` keeps its value between
 ``WB`` micro-ops.
@@ -391,7 +406,7 @@ as zero, and writes to them are ignored.
      - ``SHIFT``
      - RW
      - 0x00
-     - Bits 4:0, requantizer right shift
+     - Bits 4:0, requantizer right shift. *1.1*: bit 7 ``RELU``, ReLU on write-back
    * - 0x04
      - ``LOOP0_START``
      - RW
@@ -432,6 +447,11 @@ as zero, and writes to them are ignored.
      - W
      - 
      - One byte of an instruction, least significant byte first
+   * - 0x0C
+     - ``FEATURES``
+     - R
+     - 0x01
+     - *1.1*: bit 0, the requantizer has the ReLU. Read only: writes are ignored and set no error
 
 Unused bits of a register read as zero. A write to ``INSTR_PTR`` also
 clears the packer's byte count. Each write to ``INSTR_BYTE`` shifts one
@@ -441,6 +461,20 @@ byte count.
 
 ``START`` and ``ABORT`` read as zero and act only when written as one. A
 write with both bits set acts as ``ABORT`` alone.
+
+``RELU`` (*1.1*) is bit 7 of ``SHIFT`` and is written with the shift field
+by the same write: it resets to 0 with the core reset, a ring reset or an
+abort leaves it, and a write during a run is dropped with the rest of the
+write (see *Program writes during a run*). Reading ``SHIFT`` returns
+``RELU`` in bit 7 and the shift field in bits 4:0.
+
+``FEATURES`` (*1.1*) tells software which features the block has. Bit 0 is
+1 on a block with the ReLU. On releases 1.0 and 1.0.1 the address is
+unlisted and reads as zero, so one ring read finds the feature; the read
+has no side effect and works in any run state. Writing ``RELU`` and reading
+it back is not a valid probe: the write is dropped during a run (and sets
+``ERR.PROG_DROP``), and in ``IDLE`` it loses to a mode-register write of
+``SHIFT`` in the same cycle.
 
 Program writes during a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,7 +555,17 @@ as a close by flag for the write-back gap.
 At a close every accumulator is requantized: it is shifted right
 arithmetically by ``SHIFT``, rounded half up (the last bit shifted out is
 added), and saturated to the range -128 to 127. With ``SHIFT`` = 0 there is
-no rounding. The 32 results form the 256-bit write-back holding row, byte
+no rounding. With ``SHIFT.RELU`` set (*1.1*), a result below zero then
+enters the holding row as zero: a negative sum that saturates to -128
+becomes 0, and one that rounds half up to zero is zero already. A zero or
+positive result, the accumulators, the accumulator readout and the edges at
+which the holding row is loaded are unchanged, and with ``RELU`` clear the
+block behaves cycle for cycle as release 1.0. The values of ``SHIFT`` and
+``RELU`` that apply at a close are those in the partitions' input register
+when the holding row is loaded; since both change only in ``IDLE``, they
+are the values that stood when the run in which the close happens started,
+also for a sum left open by one run and closed by the next run's first
+``MUL``. The 32 results form the 256-bit write-back holding row, byte
 ``i`` from accumulator ``i``. The holding row keeps its value until the
 next close.
 
