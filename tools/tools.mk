@@ -76,3 +76,6 @@ endef
 
 # Proofs of the surviving mutants
 include tools/mutants.mk
+
+# ECO stages
+include tools/eco.mk
