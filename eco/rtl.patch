@@ -138,6 +138,15 @@ diff -ruN a/rtl/pim_channel.sv b/rtl/pim_channel.sv
 diff -ruN a/rtl/pim_lane.sv b/rtl/pim_lane.sv
 --- a/rtl/pim_lane.sv
 +++ b/rtl/pim_lane.sv
+@@ -3,7 +3,7 @@
+ // the low (unsigned) and high (signed) nibbles of the operand byte, then
+ // summed. The accumulator adds the product, or loads it on a MUL, and the
+ // requantized sum goes to the holding byte, which a write-back copies to the
+-// port register.
++// port register. With relu set, a negative result enters the holding byte as zero.
+ 
+ module pim_lane (
+   input  logic        clk,
 @@ -18,6 +18,7 @@
    input  logic        capture_enable,
    input  logic        write_back_enable,
@@ -146,13 +155,33 @@ diff -ruN a/rtl/pim_lane.sv b/rtl/pim_lane.sv
  
    input  logic [7:0]  read_byte,
    input  logic [7:0]  operand_byte,
-@@ -106,6 +107,7 @@
-   pim_requantizer u_requantizer (
-     .accumulator (accumulator),
-     .shift       (shift),
-+    .relu        (relu),
-     .result      (requantized)
+@@ -41,6 +42,11 @@
+   logic [15:0] product;
+   logic [31:0] product_extended;
+   logic [7:0]  requantized;
++  logic [7:0]  rectified;
++
++  // The holding byte's input of release 1.0, kept as a net so that the ReLU can be added to
++  // the 1.0 layout behind it
++  (* keep *) logic [7:0] holding_next;
+ 
+   // Read port register
+   pim_clock_gate u_column_gate (
+@@ -116,11 +122,14 @@
+     .gated_clk   (capture_clk)
    );
+ 
++  assign holding_next = rst_n ? requantized : 8'h00;
++  assign rectified = (relu & holding_next[7]) ? 8'h00 : holding_next;
++
+   always_ff @(posedge capture_clk) begin
+     if (!rst_n) begin
+       holding_byte <= '0;
+     end else begin
+-      holding_byte <= requantized;
++      holding_byte <= rectified;
+     end
+   end
  
 diff -ruN a/rtl/pim_register_file.sv b/rtl/pim_register_file.sv
 --- a/rtl/pim_register_file.sv
@@ -209,50 +238,6 @@ diff -ruN a/rtl/pim_register_file.sv b/rtl/pim_register_file.sv
        default: read_data = '0;
      endcase
    end
-diff -ruN a/rtl/pim_requantizer.sv b/rtl/pim_requantizer.sv
---- a/rtl/pim_requantizer.sv
-+++ b/rtl/pim_requantizer.sv
-@@ -2,11 +2,12 @@
- // The shift comes first and the rounding bit is added to the low byte only,
- // which keeps a 32-bit carry chain off the path. The rounding bit is the last
- // bit shifted out, taken from one extra bit below the accumulator, so it is
--// zero for a shift of 0.
-+// zero for a shift of 0. With relu set, a result below zero becomes zero.
- 
- module pim_requantizer (
-   input  logic [31:0] accumulator,
-   input  logic [4:0]  shift,
-+  input  logic        relu,
-   output logic [7:0]  result
- );
- 
-@@ -16,6 +17,7 @@
-   logic [7:0]  rounded;
-   logic        saturate_high;
-   logic        saturate_low;
-+  logic [7:0]  saturated;
- 
-   assign shifted = $unsigned($signed({accumulator, 1'b0}) >>> shift);
-   assign quotient = shifted[32:1];
-@@ -31,12 +33,15 @@
- 
-   always_comb begin
-     if (saturate_high) begin
--      result = 8'h7f;
-+      saturated = 8'h7f;
-     end else if (saturate_low) begin
--      result = 8'h80;
-+      saturated = 8'h80;
-     end else begin
--      result = rounded;
-+      saturated = rounded;
-     end
-   end
- 
-+  // ReLU: a negative result has bit 7 set
-+  assign result = (relu & saturated[7]) ? 8'h00 : saturated;
-+
- endmodule
 diff -ruN a/rtl/pim_step_control.sv b/rtl/pim_step_control.sv
 --- a/rtl/pim_step_control.sv
 +++ b/rtl/pim_step_control.sv

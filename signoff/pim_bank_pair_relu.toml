@@ -5,8 +5,16 @@ design = "designs/pim_bank_pair_relu.json"
 
 [files]
 synth = "build/relu/pim_bank_pair/synth.v"
-def = "build/relu/pim_bank_pair/final.def"
-gds = "build/relu/pim_bank_pair/final.gds"
+def = "build/relu/pim_bank_pair/eco.def"
+gds = "build/relu/pim_bank_pair/eco.gds"
+
+# The ECO starts from the 1.0 layout, rebuilt by make from the released sources, and keeps
+# its cells in place and its outline. The new input pin bc_relu joins the north edge, so the
+# partition's pins are not held here; the top holds its own.
+[frozen]
+start = "build/pim_bank_pair/eco.def"
+keep = ["placement", "outline"]
+reason = "release 1.1 is a functional ECO on the 1.0 layout (eco/, flow/pim_bank_pair/relu.tcl)"
 
 [[mode]]
 name = "func"

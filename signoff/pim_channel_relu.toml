@@ -8,6 +8,13 @@ synth = "build/relu/pim_channel/synth.v"
 def = "build/relu/pim_channel/final.def"
 gds = "build/relu/pim_channel/final.gds"
 
+# The ECO starts from the 1.0 layout, rebuilt by make from the released sources, and keeps
+# its cells in place, its outline and its pins with their order
+[frozen]
+start = "build/pim_channel/final.def"
+keep = ["placement", "outline", "pins", "pin_order"]
+reason = "release 1.1 is a functional ECO on the 1.0 layout (eco/, flow/pim_channel/relu.tcl)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pim_channel.func.sdc", "constraints/pim_channel_relu.views.sdc"]
@@ -26,7 +33,7 @@ model = ["models/fakeram7_128x64.sv"]
 [[macro]]
 name = "pim_bank_pair"
 lef = "build/relu/pim_bank_pair/pim_bank_pair.lef"
-gds = "build/relu/pim_bank_pair/final.gds"
+gds = "build/relu/pim_bank_pair/eco.gds"
 lib = { slow = "build/relu/pim_bank_pair/views/pim_bank_pair_slow.lib", typical = "build/relu/pim_bank_pair/views/pim_bank_pair_typical.lib", fast = "build/relu/pim_bank_pair/views/pim_bank_pair_fast.lib" }
 
 # Scan chain ends in the functional mode, where they carry the command port's budget
