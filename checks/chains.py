@@ -258,15 +258,15 @@ def chain_lines(summary, expected_count, expected_clocks=None, expected_route=No
 
     total = len(summary.flops) - len(summary.exempt)
     text = (f"flops on chains: {total - len(summary.off_chain)} of {total}"
-            f" ({len(summary.exempt)} listed synchronizer flops left out)")
+            f" ({len(summary.exempt)} listed flops left out)")
     if summary.off_chain:
         text += "; off chain: " + ", ".join(summary.off_chain[:5])
         if len(summary.off_chain) > 5:
             text += f" and {len(summary.off_chain) - 5} more"
     lines.append((not summary.off_chain, text))
     for pattern, (found, expected) in summary.exempt_counts.items():
-        lines.append((found == expected, f"listed synchronizer flops {pattern}: {found} (expected {expected})"))
-    text = f"synchronizer flops on a chain: {len(summary.exempt_on_chain)}"
+        lines.append((found == expected, f"listed flops off the chains {pattern}: {found} (expected {expected})"))
+    text = f"listed flops on a chain: {len(summary.exempt_on_chain)}"
     if summary.exempt_on_chain:
         text += " (" + ", ".join(summary.exempt_on_chain[:5]) + ")"
     lines.append((not summary.exempt_on_chain, text))

@@ -14,6 +14,10 @@ CHECK_PARTITION_LEF ?= $(PARTITION_BUILD)/pim_bank_pair.lef
 CHECK_TOP_DEF ?= $(TOP_BUILD)/placed.def
 CHECK_TOP_NETLIST ?= $(TOP_BUILD)/placed.v
 CHECK_MACRO_MODELS ?= models/fakeram7_128x64.sv
+# Flops that stay off the chains beyond the levels' own list, as MODULE:PATTERN=COUNT
+CHECK_SCAN_EXEMPT ?=
+# Design files of the four-state simulation, in place of the design description's
+CHECK_XPROP_FILES ?=
 
 .PHONY: check-floorplan check-floorplan-partition check-floorplan-top
 .PHONY: check-xprop check-scan check-scan-partition check-scan-top check-tests
@@ -28,20 +32,23 @@ check-floorplan-top:
 	    --partition-def $(CHECK_PARTITION_DEF) --lef $(CHECK_PARTITION_LEF)
 
 check-xprop:
-	$(PYTHON) checks/xprop.py $(addprefix --model ,$(CHECK_MACRO_MODELS)) --work $(CHECKS_DIR)/xprop
+	$(PYTHON) checks/xprop.py $(addprefix --model ,$(CHECK_MACRO_MODELS)) $(if $(CHECK_XPROP_FILES),--files $(CHECK_XPROP_FILES)) \
+	    --work $(CHECKS_DIR)/xprop
 
 check-scan: check-scan-partition check-scan-top
 
 check-scan-partition:
 	$(PYTHON) checks/scan_shift.py --top pim_bank_pair --netlist $(CHECK_PARTITION_NETLIST) \
-	    $(addprefix --model ,$(CHECK_MACRO_MODELS)) --work $(CHECKS_DIR)/scan_pim_bank_pair
+	    $(addprefix --model ,$(CHECK_MACRO_MODELS)) $(addprefix --exempt ,$(CHECK_SCAN_EXEMPT)) \
+	    --work $(CHECKS_DIR)/scan_pim_bank_pair
 
 # The top's netlist holds the partitions as instances, so the partition's own
 # netlist comes second and gives them their contents.
 check-scan-top:
 	$(PYTHON) checks/scan_shift.py --top pim_channel --netlist $(CHECK_TOP_NETLIST) \
 	    --netlist $(CHECK_PARTITION_NETLIST) --lef $(CHECK_PARTITION_LEF) \
-	    $(addprefix --model ,$(CHECK_MACRO_MODELS)) --work $(CHECKS_DIR)/scan_pim_channel
+	    $(addprefix --model ,$(CHECK_MACRO_MODELS)) $(addprefix --exempt ,$(CHECK_SCAN_EXEMPT)) \
+	    --work $(CHECKS_DIR)/scan_pim_channel
 
 # The checks' own tests, on small inputs that they write themselves
 check-tests:

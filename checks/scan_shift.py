@@ -31,6 +31,8 @@ def parse_arguments():
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF of a macro or hardened block, for pin directions")
     parser.add_argument("--work", required=True, help="folder for the bench and the log")
+    parser.add_argument("--exempt", action="append", default=[], metavar="MODULE:PATTERN=COUNT",
+                        help="more flops that stay off the chains, such as spare flops, and their count")
     parser.add_argument("--pattern-bits", type=int, default=96)
     parser.add_argument("--seed", type=int, default=1)
     return parser.parse_args()
@@ -184,6 +186,12 @@ def check(report):
     for path in arguments.netlist + arguments.model + arguments.lef:
         if not Path(path).is_file():
             raise FileNotFoundError(path)
+
+    for item in arguments.exempt:
+        match = re.fullmatch(r"([^:]+):(.+)=(\d+)", item)
+        if not match:
+            raise ValueError(f"--exempt {item}: expected MODULE:PATTERN=COUNT")
+        levels.SCAN_EXEMPT.setdefault(match.group(1), {})[match.group(2)] = int(match.group(3))
 
     modules = netlist.read_verilog(arguments.netlist)
     if arguments.top not in modules:

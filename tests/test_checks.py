@@ -214,7 +214,7 @@ def test_scan_unlisted_synchronizer(tmp_path):
 
 
 @pytest.mark.parametrize("broken, expected", [
-    ({"synchronizer_on_chain": True}, "synchronizer flops on a chain: 1"),
+    ({"synchronizer_on_chain": True}, "listed flops on a chain: 1"),
     ({"swap_partitions": True}, "runs through gen_pair[0].u_pair/0, gen_pair[2].u_pair/0"),
 ])
 def test_scan_top_broken(tmp_path, broken, expected):
