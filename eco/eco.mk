@@ -171,3 +171,32 @@ $(ECO_TOP_LIBS) &: $(ECO_TOP)/signoff_views.sum
 eco-signoff-views-pim_bank_pair: $(ECO_PAIR_VIEWS)
 eco-views-pim_channel: $(ECO_TOP_LIBS)
 .PHONY: eco-signoff-views-pim_bank_pair eco-views-pim_channel
+
+# The project's own checks on the ECO layouts
+# Spare flops stay off the chains: one in each spare group, 37 groups in the partition and 19
+# in the top (flow/lib/eco.tcl sizes them at 1% of each level's cell area).
+ECO_SPARE_FLOPS := pim_bank_pair:spare_*_ff*=37 pim_channel:spare_*_ff*=19
+ECO_SIGNOFF_DIR ?= $(ECO_BUILD)/signoff
+ECO_CHECK_INPUTS := CHECK_PARTITION_DEF=$(ECO_PAIR)/eco.def CHECK_TOP_DEF=$(ECO_TOP)/final.def \
+    CHECK_PARTITION_NETLIST=$(ECO_PAIR)/eco.v CHECK_TOP_NETLIST=$(ECO_TOP)/final.v \
+    CHECK_PARTITION_SYNTH=$(ECO_PAIR)/synth.v CHECK_PARTITION_LEF=$(ECO_PAIR)/pim_bank_pair.lef \
+    CHECKS_DIR=$(ECO_BUILD)/checks CHECK_SCAN_EXEMPT="$(ECO_SPARE_FLOPS)" \
+    CHECK_XPROP_FILES="$(call eco_files,pim_channel)"
+ECO_FLAT_INPUTS := SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) FLAT_DIR=$(ECO_BUILD)/flat \
+    FLAT_TOP_NETLIST=$(ECO_SIGNOFF_DIR)/pim_channel_relu/layout/final.v \
+    FLAT_PARTITION_NETLIST=$(ECO_SIGNOFF_DIR)/pim_bank_pair_relu/layout/final.v \
+    FLAT_TOP_SPEF=$(ECO_SIGNOFF_DIR)/pim_channel_relu/parasitics/%.spef \
+    FLAT_PARTITION_SPEF=$(ECO_SIGNOFF_DIR)/pim_bank_pair_relu/parasitics/%.spef \
+    FLAT_LAYOUTS="$(ECO_SIGNOFF_DIR)/pim_bank_pair_relu/layout/final.def=$(ECO_PAIR)/eco.def \
+        $(ECO_SIGNOFF_DIR)/pim_channel_relu/layout/final.def=$(ECO_TOP)/final.def"
+
+eco-checks:
+	@failed=0; \
+	for check in check-floorplan check-scan check-xprop; do \
+	    echo "== eco $$check"; \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_INPUTS) || failed=1; \
+	done; \
+	echo "== eco flat-timing"; \
+	$(MAKE) --no-print-directory flat-timing $(ECO_FLAT_INPUTS) || failed=1; \
+	exit $$failed
+.PHONY: eco-checks

@@ -13,7 +13,33 @@ gds = "build/relu/pim_channel/final.gds"
 [frozen]
 start = "build/pim_channel/final.def"
 keep = ["placement", "outline", "pins", "pin_order"]
-reason = "release 1.1 is a functional ECO on the 1.0 layout (eco/, flow/pim_channel/relu.tcl)"
+except = ["_08334_", "_08337_", "_08338_", "_08339_", "_08342_", "_08343_", "_08375_", "_08376_"]
+reason = "release 1.1 is a functional ECO on the 1.0 layout (eco/, flow/pim_channel/relu.tcl); the cells under except are the eight gates of the ring read mux for bits 0 and 7 that the patch replaces and removes"
+
+# Size of the change, counted from the patch before the layout run (top run record 13):
+# 24 patch cells (three flops), 19 spare groups of 10 cells and a quarter of the patch again for
+# timing repair; nets are the patch's 24 new nets, the 42 that gain a pin, the two read-data
+# inputs that lose one, the scan and spare tie nets, and a quarter again. The change resizes and
+# moves no cell of the 1.0 layout, and removes the eight that it replaces.
+[[goal]]
+figure = "cells_added"
+max = 220
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 116
 
 [[mode]]
 name = "func"

@@ -80,6 +80,14 @@ foreach inst [$block getInsts] {
         lappend held_insts $inst
     }
 }
+# Repair makes room for its buffers by shifting neighbours, unless they are fixed
+set firm_insts {}
+foreach inst $held_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend firm_insts $inst
+    }
+}
 
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
@@ -104,6 +112,9 @@ foreach net $held_nets {
 }
 foreach inst $held_insts {
     $inst setDoNotTouch 0
+}
+foreach inst $firm_insts {
+    $inst setPlacementStatus PLACED
 }
 report_stage relu_repaired
 

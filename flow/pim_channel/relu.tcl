@@ -68,6 +68,14 @@ foreach inst [$block getInsts] {
         lappend held_insts $inst
     }
 }
+# Repair makes room for its buffers by shifting neighbours, unless they are fixed
+set firm_insts {}
+foreach inst $held_insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend firm_insts $inst
+    }
+}
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin {*}[eco_repair_options]
@@ -89,6 +97,9 @@ foreach net $held_nets {
 }
 foreach inst $held_insts {
     $inst setDoNotTouch 0
+}
+foreach inst $firm_insts {
+    $inst setPlacementStatus PLACED
 }
 set_dont_touch [bank_nets]
 report_stage relu_repaired
