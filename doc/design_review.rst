@@ -121,3 +121,66 @@ The plan for release 1.0.1 came with one case on the timing views.
      - high
      - Under the same budgets the views were measured again (top run record 10); the views are written from the sign-off extraction, the top's flat, and what is left is covered by a guard band a level (4 ps partition, 1 ps top) that every user of the views reads
      - ``make view-accuracy`` (every port group, SS, TT and FF, func and shift, both levels and the partitions inside the top; top run record 11), run by ``make handoff-check``
+
+Release 1.1
+-----------
+
+The plan for releases 1.0.1 and 1.1 had one more reading against the
+requirements and the released specification, which gave four cases. PR-3 is
+the case of R3-1 seen from the bar's other side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - In ``IDLE`` the ring writes 0x85 to ``SHIFT`` and reads it back. The read mux returns ``{3'b0, shift}``, and an ECO that copies only the new register bit and its broadcast registers gives 0x05, so the equivalence check finds a different next state for the ring's read data
+     - high
+     - The patch rebuilds every endpoint whose function differs between the 1.0 and the patched synthesis, found by comparing the two. At the top that adds ``u_ring_target.read_data[0]`` and ``[7]``, the 0x0C term and ``SHIFT`` bit 7 of the read mux
+     - ``relu_regs`` (ring read of ``SHIFT`` after a write with bit 7 set); equivalence with the patched synthesis and the patched RTL in ``pim_bank_pair-relu`` and ``pim_channel-relu``
+   * - PR-2
+     - The new ``bc_relu`` input register and the top's new flops come from the synthesis netlist as plain flops, and an ECO on the routed database reruns neither the scan swap nor the stitching. The spare flops have tied inputs. The scan check then fails at both levels, or the ReLU path ships untestable
+     - high
+     - Every added register is placed as an SDFHx1 and stitched into a chain of its own clock just ahead of a register on the same clock (partition chain 2 gains one flop, top chains 2 and 6 four, chain 8 one, chain 9 two). The spare flops (``spare_*_ff*``, 37 in the partition and 19 at the top) are listed off the chains with their count
+     - Scan check and scan shift simulation on the ECO layouts of both levels (``make eco-checks``)
+   * - PR-3
+     - The partition's view reads ``wb_data`` setup 5.8 ps better than flat timing and ``bc_``, ``sel_``, ``rst_n`` and ``scan_out`` hold 1 to 2 ps better, at plain registers behind the pins. These are residues of the timing model, and a bar of "never better" with no figure on the other side cannot close by mending one cause
+     - high
+     - The cause is mended and the rest is covered by a guard band a level. No port group may read better than flat timing, and none more than 15 ps worse. ``wb_data`` setup is one of the cases that the mend must cover
+     - The view-against-flat table of both levels, every corner, both modes (top run records 10 and 12, release 1.0.1)
+   * - PR-4
+     - During a run the host writes ``SHIFT`` with bit 7 set and reads it back. The write is dropped with ``ERR.PROG_DROP`` and the read returns 0, so a 1.1 block is taken for 1.0 and a spurious error is raised. In ``IDLE`` a mode-register write of ``SHIFT`` in the same cycle drops the ring's write the same way
+     - medium
+     - A read-only ``FEATURES`` at 0x0C, bit 0 set on a block with the ReLU. Release 1.0 reads it as zero, because unlisted addresses read as zero
+     - ``relu_regs`` (ring reads of ``FEATURES`` in ``IDLE``, ``ISSUING`` and ``DRAINING``, and a probe write during a run dropped with ``ERR.PROG_DROP``)
+
+Of these, only release 1.0.1's view table (PR-3) and parts of the ECO's
+checks have been run so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - State
+   * - ``pim_bank_pair-relu``
+     - A first run, before the bench patch was in. Equivalence with the patched synthesis and with the patched RTL passed, and so did DRC, LVS, slack (setup +46.3 ps against 1.0's +90.4 ps, hold +14.5 ps as in 1.0), electrical, placement, grid and power. The released bench failed ``errors``, ``reset_min`` and ``random`` on ``FEATURES`` (the ring read of 0x0C returned 01 where 1.0 expects 00), and mutants and gate-level simulation stopped on the same reads. ``[frozen]`` failed on one start cell moved by two sites in repair, which has been held fixed since
+   * - ``pim_channel-relu``
+     - Not yet run
+   * - Scan check and shift simulation on the ECO netlists
+     - Passed on both levels, with the spare flops listed off the chains (lengths in *Integration notes*)
+   * - Rest of ``make eco-checks`` (floorplan, four-state simulation, flat timing)
+     - Not yet run
+   * - ``relu_data`` and ``relu_regs`` on the patched bench
+     - Not yet run
+   * - ECO's planted faults
+     - Not yet run
+   * - Views of the ECO layouts against flat timing
+     - Not yet run
+   * - Release runs of 1.1
+     - Not yet run

@@ -210,8 +210,59 @@ The block has eleven chains. Chains 0 to 7 run through the partitions
 otherwise), chains 8 and 9 hold the top's ``clk`` registers and chain 10
 its ``ring_clk`` registers. No chain mixes clocks, and none holds a lockup
 latch. The reset synchronizers and the first stages of the ring crossing's
-synchronizers are off the chains. ``scan_en`` drives the test enable of
-every clock gate.
+synchronizers are off the chains, and from release 1.1 so are the spare
+flops, whose inputs are tied. ``scan_en`` drives the test enable of every
+clock gate.
+
+Release 1.1 adds one flop to partition chain 2, so top chains 2 and 6, which
+thread it through four partitions, grow by four. The top's own new flops
+join chains 8 and 9. Each added flop adds one inversion to its chain. Lengths in
+flops and the inversion between ``scan_in`` and ``scan_out``, from the scan
+check on the 1.0 and 1.1 netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - 1.0 and 1.0.1
+     - 1.1
+     - Added in 1.1
+   * - Partition 0, 1, 3
+     - ``clk``
+     - 938, not inverted
+     - 938, not inverted
+     -
+   * - Partition 2
+     - ``clk``
+     - 938, not inverted
+     - 939, inverted
+     - ``u_control.relu``
+   * - Top 0, 1, 3, 4, 5, 7
+     - ``clk``
+     - 3,752, not inverted
+     - 3,752, not inverted
+     -
+   * - Top 2 and 6
+     - ``clk``
+     - 3,752, not inverted
+     - 3,756, not inverted
+     - ``u_control.relu`` of each partition threaded
+   * - Top 8
+     - ``clk``
+     - 1,044, not inverted
+     - 1,045, inverted
+     - ``u_broadcast_west.bc_relu``
+   * - Top 9
+     - ``clk``
+     - 1,045, not inverted
+     - 1,047, not inverted
+     - ``u_register_file.relu``, ``u_broadcast_east.bc_relu``
+   * - Top 10
+     - ``ring_clk``
+     - 67, not inverted
+     - 67, not inverted
+     -
 
 Power
 -----
@@ -234,3 +285,48 @@ to east. Nothing inside the block is shared between the copies. Each is one
 stop of the register ring with its own hop count, and each has its own
 clock, reset and scan connections. The hand-off check links a netlist with
 two copies against the LEF and Liberty (top run record 07).
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the 1.0 layouts (*Design plan*, section
+*Release 1.1: ReLU on write-back*). The block's outline, pins and pin order,
+clocks and resets do not change, and neither do the partition's outline or
+its other pins.
+
+The partition gains one input, ``bc_relu``. Its pin is on the north edge on
+M5, one track (0.048 um) east of ``bc_shift[4]``, at x = 40.332 um from the
+partition's west edge (the shape spans 40.320 to 40.344 um). The top drives
+it from the broadcast registers that drive ``bc_shift``, and it has the same
+budget: 563 ps outside the partition and 347 ps inside in ``func``, 5 ns in
+``shift``.
+
+Both levels carry spare cells for a later fix in the metal layers. Each
+group holds two NAND2x1, two NOR2x1, two INVx2, one AOI22x1, one BUFx4 and
+one SDFHx1 (all RVT) and a TIELOx1 that ties every input, the flop's clock
+included. The cells of group G are named ``spare_G_gate0`` to
+``spare_G_gate7``, ``spare_G_ff8`` and ``spare_G_tie``, and are dont_touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Places
+   * - ``pim_bank_pair``
+     - 37
+     - 370
+     - 41.5 um2, 1.02% of the cell area
+     - Spread over the partition's logic, one group in each of 37 bins of a 12 by 12 grid
+   * - ``pim_channel``
+     - 19
+     - 190
+     - 21.3 um2, 1.05% of the cell area
+     - Along the north strip and the spine, one group in each of 19 bins of a 24 by 24 grid
+
+Seen from the die, the 1.1 hand-off differs from release 1.0.1's only by the
+partition's pin ``bc_relu``, the chain lengths and inversions above and the
+spare cells. The views are written again from the ECO layouts, so their
+figures move with the change. The 1.1 hand-off has not been built yet.

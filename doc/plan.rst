@@ -371,3 +371,213 @@ pin sides and order, macro orientation, routing layers, SLVT share, the
 instance count over all levels, flat timing across the hierarchy, a scan
 shift simulation through every chain, and a four-state simulation in which
 no control output is unknown after reset.
+
+Release 1.1: ReLU on write-back
+-------------------------------
+
+Release 1.1 adds an optional ReLU to the requantizer. With ``SHIFT.RELU``
+set, a result below zero enters the holding row as zero, and with it clear
+the block behaves as 1.0 (*Interface specification*). The bit reaches the
+partitions as the new input ``bc_relu`` through the same broadcast registers
+as ``bc_shift``, and ``FEATURES`` at 0x0C tells software that the block has
+it.
+
+We make the change as a functional ECO on the 1.0 layouts of both levels,
+as it would be made on a block whose base layers had already gone to masks.
+``rtl/`` and ``tb/`` stay as released, so ``make`` still rebuilds 1.0. The
+RTL and bench changes are patches in ``eco/``, which ``make eco-src``
+applies to a copy in ``build/relu/src``. The patched RTL is synthesized with
+the 1.0 script and constraints, and that netlist is the reference that the
+ECO netlist must match.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+The patch comes from comparing the two syntheses, not from reading the RTL
+(``flow/lib/eco_patch.py``). Every endpoint of both netlists (register data
+and enable inputs, macro and block inputs, output ports) is simulated on
+8,192 random patterns, with each register state, macro output and input port
+a free variable that both netlists share by name, and ``scan_en`` held at 0.
+An endpoint whose function differs, or that is new, is rebuilt on the 1.0
+layout from the patched synthesis' fan-in cone. The walk back stops at a net
+that has an equal net (same function) in the 1.0 layout, and that net is
+reused. Where there are several, we take the one whose driver is nearest the
+endpoint. Start cells that are left driving nothing are removed.
+
+The walk is only short if the patched synthesis keeps a net that the 1.0
+layout also has. The RTL patch therefore keeps the lane's 1.0 holding-row
+input as a kept net (``holding_next``) and puts the ReLU behind it. Without
+it, synthesis restructured the whole requantizer, and the partition's patch
+was 1,861 cells added and 1,133 removed (6,490 and 6,886 when whole cones
+are copied back to registers), with setup missing by about 500 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Endpoints compared
+     - Changed
+     - Cells added
+     - Cells removed
+     - Endpoints rewired
+   * - ``pim_bank_pair``
+     - 4,955
+     - 257: the 256 holding-byte inputs and the new register ``u_control.relu``
+     - 295: the register, 257 AND2x2, 28 AOI21x1, 4 AO21x1, 5 inverters
+     - 0
+     - 256
+   * - ``pim_channel``
+     - 7,904
+     - 13: ``bc_relu`` of each partition, the new registers ``u_register_file.relu``, ``u_broadcast_west.bc_relu`` and ``u_broadcast_east.bc_relu``, and ``u_ring_target.read_data[0]`` and ``[7]``
+     - 24: 3 registers, 21 gates
+     - 8 gates of the old read mux
+     - 10
+
+The two read-data bits are the ring read mux's terms for ``FEATURES`` (bit 0
+at 0x0C) and ``SHIFT`` bit 7. The partition gains one input pin,
+``bc_relu``, on its north edge one M5 track (0.048 um) east of
+``bc_shift[4]``, behind an input buffer (``relu_eco_input``, BUFx2). The
+top's ports do not change.
+
+Layout
+~~~~~~
+
+``flow/pim_bank_pair/relu.tcl`` and ``flow/pim_channel/relu.tcl`` apply the
+patch to the routed 1.0 databases with the steps in ``flow/lib/eco.tcl``.
+The start's cells are held (dont_touch and fixed) throughout. New cells go
+into free sites near the logic that they serve.
+
+Each register that the patch adds is placed as an SDFHx1 and stitched into a
+chain of its own clock, just ahead of a start register on the same clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Added register
+     - Stitched ahead of
+   * - ``pim_bank_pair``
+     - ``u_control.relu``
+     - ``u_control.readout_acc`` (chain 2)
+   * - ``pim_channel``
+     - ``u_broadcast_west.bc_relu``
+     - ``u_broadcast_west.bc_ro_acc`` (chain 8)
+   * - ``pim_channel``
+     - ``u_register_file.relu`` (``SHIFT`` bit 7)
+     - ``u_register_file.err[0]`` (chain 9)
+   * - ``pim_channel``
+     - ``u_broadcast_east.bc_relu``
+     - ``u_broadcast_east.bc_ro_acc`` (chain 9)
+
+Partition chain 2 therefore grows by one flop, and top chains 2 and 6, which
+each thread it through four partitions, by four. *Integration notes* give
+the lengths.
+
+Timing repair works only on the new cells and the nets that the change
+touched, with the margins of the 1.0 ECO: 45 ps setup and 5 ps hold in the
+partition, 10 ps setup and 5 ps hold at the top. Routing is an incremental
+global route, after which the wires of every net whose pins changed are
+removed and routed again (623 nets in the partition, 115 at the top). The
+router reports no violation and no antenna violation, and no start cell
+moves.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells go in with the ECO, so that a later fix can be made in the metal
+layers alone. A group is two NAND2x1, two NOR2x1, two INVx2, one AOI22x1,
+one BUFx4 and one SDFHx1, all RVT, with a TIELOx1 that ties every input,
+the flop's clock included. A group takes 1.12 um2, and each level gets as
+many groups as 1% of its cell area needs, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area
+     - Groups
+     - Spare cells
+     - Spare area
+   * - ``pim_bank_pair``
+     - 4,064.6 um2
+     - 37
+     - 370
+     - 41.5 um2 (1.02%)
+   * - ``pim_channel``
+     - 2,034 um2
+     - 19
+     - 190
+     - 21.3 um2 (1.05%)
+
+The core is divided into 12 by 12 bins in the partition and 24 by 24 at the
+top. The bins that hold logic (20 cells or more) are taken in serpentine
+order, every few picked evenly, and each group is placed at the middle of
+one bin's cells. The groups therefore spread over the partition's logic
+and, at the top, along the north strip and the spine. The cells of group G
+are ``spare_G_gate0`` to ``spare_G_gate7``, ``spare_G_ff8`` and
+``spare_G_tie``, and every one is dont_touch. The spare flops
+(``spare_*_ff*``, 37 and 19) stay off the scan chains, because their inputs
+are tied, and the scan check lists them with their count.
+
+Verifying the ECO
+~~~~~~~~~~~~~~~~~
+
+Each level has its own sign-off configuration for the ECO,
+``pim_bank_pair-relu`` and ``pim_channel-relu``, with the same locked limits
+as 1.0. The 1.0 configurations keep passing on the 1.0 layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds the ECO to
+   * - Equivalence (both ECO configurations)
+     - The ECO netlist against the patched synthesis and against the patched RTL
+   * - ``[frozen]`` (both ECO configurations)
+     - Placement and outline against the 1.0 layout, and at the top also the pins and their order. The top lists its eight replaced gates as exceptions
+   * - Goals (both ECO configurations)
+     - Cells added, removed, resized and moved, and nets rerouted, within the figures below
+   * - Scan check and shift simulation (``make eco-checks``)
+     - Every chain of both ECO layouts, with the spare flops listed off the chains
+   * - Four-state simulation (``make eco-checks``)
+     - No control output unknown after reset, on the patched RTL
+   * - Flat timing (``make eco-checks``)
+     - Setup and hold at SS and FF in ``func`` and ``shift`` across both levels
+   * - Views against flat timing
+     - Release 1.0.1's bar on the views written from the ECO layouts: no port group better than flat, none more than 15 ps worse
+   * - Testbench
+     - The patched bench, cycle for cycle against the patched model, with the runs ``relu_data`` and ``relu_regs`` added
+   * - Mutants and planted faults
+     - Mutants of the patched RTL, each killed by the bench, and the ECO's planted faults, each caught by the run that covers its hazard
+
+The goals are set from the patch's counts before the layout run. Cells added
+are the patch, the spare groups and a quarter of the patch again for timing
+repair. Nets rerouted are the nets that the patch creates or changes, with
+the port, scan and tie nets (about 850 in the partition and 93 at the top),
+and a quarter again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - ``pim_bank_pair``
+     - ``pim_channel``
+   * - ``cells_added``
+     - at most 740 (296 patch cells with the input buffer, 370 spare, 74 repair)
+     - at most 220 (24 patch, 190 spare, 6 repair)
+   * - ``cells_removed``
+     - 0
+     - at most 8
+   * - ``cells_resized``
+     - 0
+     - 0
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - at most 1,064
+     - at most 116
+
+A first run of ``pim_bank_pair-relu`` measured 724 cells added, none removed
+or resized, 955 nets rerouted, and one start cell moved by two sites in
+repair. The start's cells have been held fixed through repair since.
