@@ -410,6 +410,7 @@ include tools/ci.mk
 
 CI_BUILD := $(BUILD)/ci
 CI_STEPS := $(foreach level,$(LEVELS),ci-bench-$(level)) $(foreach level,$(LEVELS),ci-mutants-$(level)) \
+    eco-src $(foreach level,$(LEVELS),ci-bench-$(level)_relu) $(foreach level,$(LEVELS),ci-mutants-$(level)_relu) \
     ci-synth-$(PAIR) ci-place-$(PAIR) ci-gate-$(PAIR) ci-equiv-$(PAIR) \
     ci-early-$(PAIR) ci-synth-pim_channel ci-early-pim_channel \
     ci-floorplan-$(PAIR) ci-tests
@@ -451,6 +452,9 @@ ci-mutants-$(1):
 ci-synth-$(1): $(BUILD)/$(1)/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
+
+# Release 1.1's bench and mutants, on the patched copy that eco-src makes
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level)_relu)))
 
 ci-place-$(PAIR): $(PAIR_BUILD)/placed.odb $(PAIR_BUILD)/placed.def $(PAIR_BUILD)/placed.v
 
