@@ -65,6 +65,36 @@ scheme = "qualified"
 from = ["u_ring_stop.held_*", "u_ring_target.read_data*"]
 reason = "held request fields and read data stay still while the handshake that the synchronized request and acknowledge qualify is in progress"
 
+# Planted faults of the ECO, each patching the patched copy and caught by the run that
+# covers its hazard
+[[fault]]
+patch = "eco/faults/relu_always.patch"
+fails = "bench:run/test=readout,relu_data,seed=1"
+
+[[fault]]
+patch = "eco/faults/relu_lane_missing.patch"
+fails = "bench:run/test=readout,relu_data,seed=1"
+
+[[fault]]
+patch = "eco/faults/relu_late_capture.patch"
+fails = "bench:run/test=readout,relu_data,seed=1"
+
+[[fault]]
+patch = "eco/faults/relu_read_missing.patch"
+fails = "bench:run/test=errors,relu_regs,seed=1"
+
+[[fault]]
+patch = "eco/faults/relu_written_in_run.patch"
+fails = "bench:run/test=errors,relu_regs,seed=1"
+
+[[fault]]
+patch = "eco/faults/relu_kept_by_reset.patch"
+fails = "bench:run/test=errors,relu_regs,seed=1"
+
+[[fault]]
+patch = "eco/faults/features_missing.patch"
+fails = "bench:run/test=errors,relu_regs,seed=1"
+
 # Bump feed points of the top's M9 mesh (layer, x, y in um), one bump a 40 um
 # pitch over each M9 strap under its pad. This table is generated: the grid step
 # writes it and flow/pim_channel/power_sources.py copies it here.
