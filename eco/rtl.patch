@@ -37,7 +37,7 @@ diff -ruN a/rtl/pim_bank_pair.sv b/rtl/pim_bank_pair.sv
        .capture_enable    (capture_enable),
        .write_back_enable (write_back_enable),
        .shift             (shift),
-+    .relu              (relu),
++      .relu              (relu),
        .read_byte         (rd_data[8 * i +: 8]),
        .operand_byte      (operand_row[8 * i +: 8]),
        .write_back_byte   (wb_data[8 * i +: 8]),

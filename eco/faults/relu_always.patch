@@ -1,14 +1,15 @@
-deliberate test bug: the requantizer clamps every negative result to
+deliberate test bug: the lanes clamp every negative result to
 zero, whether SHIFT.RELU is set or not
 
-diff -ruN a/build/relu/src/rtl/pim_requantizer.sv b/build/relu/src/rtl/pim_requantizer.sv
---- a/build/relu/src/rtl/pim_requantizer.sv
-+++ b/build/relu/src/rtl/pim_requantizer.sv
-@@ -42,6 +42,6 @@
-   end
+diff -ruN a/build/relu/src/rtl/pim_lane.sv b/build/relu/src/rtl/pim_lane.sv
+--- a/build/relu/src/rtl/pim_lane.sv
++++ b/build/relu/src/rtl/pim_lane.sv
+@@ -123,7 +123,7 @@
+   );
  
-   // ReLU: a negative result has bit 7 set
--  assign result = (relu & saturated[7]) ? 8'h00 : saturated;
-+  assign result = saturated[7] ? 8'h00 : saturated;
+   assign holding_next = rst_n ? requantized : 8'h00;
+-  assign rectified = (relu & holding_next[7]) ? 8'h00 : holding_next;
++  assign rectified = holding_next[7] ? 8'h00 : holding_next;
  
- endmodule
+   always_ff @(posedge capture_clk) begin
+     if (!rst_n) begin

@@ -5,31 +5,24 @@ holding row one close late
 diff -ruN a/build/relu/src/rtl/pim_lane.sv b/build/relu/src/rtl/pim_lane.sv
 --- a/build/relu/src/rtl/pim_lane.sv
 +++ b/build/relu/src/rtl/pim_lane.sv
-@@ -42,6 +42,7 @@
-   logic [15:0] product;
+@@ -43,6 +43,7 @@
    logic [31:0] product_extended;
    logic [7:0]  requantized;
+   logic [7:0]  rectified;
 +  logic        relu_stage;
  
-   // Read port register
-   pim_clock_gate u_column_gate (
-@@ -107,7 +108,7 @@
-   pim_requantizer u_requantizer (
-     .accumulator (accumulator),
-     .shift       (shift),
--    .relu        (relu),
-+    .relu        (relu_stage),
-     .result      (requantized)
+   // The holding byte's input of release 1.0, kept as a net so that the ReLU can be added to
+   // the 1.0 layout behind it
+@@ -123,7 +124,11 @@
    );
  
-@@ -126,6 +127,10 @@
-     end
-   end
- 
+   assign holding_next = rst_n ? requantized : 8'h00;
+-  assign rectified = (relu & holding_next[7]) ? 8'h00 : holding_next;
++  assign rectified = (relu_stage & holding_next[7]) ? 8'h00 : holding_next;
++
 +  always_ff @(posedge capture_clk) begin
 +    relu_stage <= relu;
 +  end
-+
-   // Write-back port register
-   pim_clock_gate u_write_back_gate (
-     .clk         (clk),
+ 
+   always_ff @(posedge capture_clk) begin
+     if (!rst_n) begin
