@@ -360,16 +360,19 @@ view-accuracy: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 .PHONY: flat-timing views-pim_channel handoff handoff-sdc handoff-check view-accuracy
 
 # Sign-off of every level
-# Both levels are rebuilt to GDS, partition first, ECOs included. Then each
-# level gets one whole sign-off run at a time, and the project's own checks run
+# Both levels are rebuilt to GDS, partition first, ECOs included, and then
+# release 1.1's ECO on those layouts. Each configuration, 1.0 and 1.1, gets
+# one whole sign-off run at a time, and the project's own checks run
 # on the routed layouts and final netlists whatever the verdicts were. Only
 # SIGNOFF PASS at every level and a pass of every check sign the design off.
 # While the wiring is tested, SIGNOFF_ONLY narrows the runs to some groups,
 # SIGNOFF_BUILD= leaves the layouts as they stand and SIGNOFF_DIR moves the
 # runs' outputs.
-SIGNOFF_BUILD ?= final-pim_bank_pair signoff-views-pim_bank_pair final-pim_channel
+SIGNOFF_BUILD ?= final-pim_bank_pair signoff-views-pim_bank_pair final-pim_channel \
+    eco-pim_bank_pair eco-signoff-views-pim_bank_pair eco-pim_channel
+SIGNOFF_CONFIGS ?= $(LEVELS) $(foreach level,$(LEVELS),$(level)_relu)
 SIGNOFF_ONLY ?=
-SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing
+SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing eco-checks
 SIGNOFF_CHECK_INPUTS := CHECK_PARTITION_DEF=$(PAIR_BUILD)/eco.def CHECK_TOP_DEF=$(TOP_BUILD)/final.def \
     CHECK_PARTITION_NETLIST=$(PAIR_BUILD)/eco.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v SIGNOFF_DIR=$(SIGNOFF_DIR)
 
@@ -381,7 +384,7 @@ signoff:
 	    if $(MAKE) --no-print-directory $$target; then record $$target pass; \
 	    else record $$target FAIL; failed=1; built=0; break; fi; \
 	done; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_CONFIGS); do \
 	    if [ $$built = 0 ]; then record signoff-$$level "not run"; continue; fi; \
 	    echo "== signoff-$$level"; \
 	    mkdir -p $(SIGNOFF_DIR); \

@@ -25,11 +25,12 @@ CHECK_XPROP_FILES ?=
 check-floorplan: check-floorplan-partition check-floorplan-top
 
 check-floorplan-partition:
-	$(PYTHON) checks/floorplan.py partition --def $(CHECK_PARTITION_DEF) --netlist $(CHECK_PARTITION_SYNTH)
+	$(PYTHON) checks/floorplan.py partition --def $(CHECK_PARTITION_DEF) --netlist $(CHECK_PARTITION_SYNTH) \
+	    $(addprefix --exempt ,$(CHECK_SCAN_EXEMPT))
 
 check-floorplan-top:
 	$(PYTHON) checks/floorplan.py top --def $(CHECK_TOP_DEF) \
-	    --partition-def $(CHECK_PARTITION_DEF) --lef $(CHECK_PARTITION_LEF)
+	    --partition-def $(CHECK_PARTITION_DEF) --lef $(CHECK_PARTITION_LEF) $(addprefix --exempt ,$(CHECK_SCAN_EXEMPT))
 
 check-xprop:
 	$(PYTHON) checks/xprop.py $(addprefix --model ,$(CHECK_MACRO_MODELS)) $(if $(CHECK_XPROP_FILES),--files $(CHECK_XPROP_FILES)) \

@@ -55,6 +55,8 @@ def parse_arguments():
     parser.add_argument("--settings", help="the level's flow settings (setup.tcl)")
     parser.add_argument("--partition-def", help="the partition's placed DEF (top level)")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--exempt", action="append", default=[], metavar="MODULE:PATTERN=COUNT",
+                        help="more flops that stay off the chains, such as spare flops, and their count")
     return parser.parse_args()
 
 
@@ -606,6 +608,11 @@ def check_power_layers(report, layout):
 
 def check(report):
     arguments = parse_arguments()
+    for item in arguments.exempt:
+        match = re.fullmatch(r"([^:]+):(.+)=(\d+)", item)
+        if not match:
+            raise ValueError(f"--exempt {item}: expected MODULE:PATTERN=COUNT")
+        levels.SCAN_EXEMPT.setdefault(match.group(1), {})[match.group(2)] = int(match.group(3))
     if arguments.level == "partition":
         partition_checks(report, arguments)
     else:

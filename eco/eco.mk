@@ -176,7 +176,7 @@ eco-views-pim_channel: $(ECO_TOP_LIBS)
 # Spare flops stay off the chains: one in each spare group, 37 groups in the partition and 19
 # in the top (flow/lib/eco.tcl sizes them at 1% of each level's cell area).
 ECO_SPARE_FLOPS := pim_bank_pair:spare_*_ff*=37 pim_channel:spare_*_ff*=19
-ECO_SIGNOFF_DIR ?= $(ECO_BUILD)/signoff
+ECO_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
 ECO_CHECK_INPUTS := CHECK_PARTITION_DEF=$(ECO_PAIR)/eco.def CHECK_TOP_DEF=$(ECO_TOP)/final.def \
     CHECK_PARTITION_NETLIST=$(ECO_PAIR)/eco.v CHECK_TOP_NETLIST=$(ECO_TOP)/final.v \
     CHECK_PARTITION_SYNTH=$(ECO_PAIR)/synth.v CHECK_PARTITION_LEF=$(ECO_PAIR)/pim_bank_pair.lef \
