@@ -12,6 +12,19 @@ pim_bank_pair,setup_slack_ns,0.090422
 pim_bank_pair,synth_cells,22567
 pim_bank_pair,timed_endpoints,17010
 pim_bank_pair,wire_length_um,247168
+pim_bank_pair-relu,bench_columns_per_cycle,1
+pim_bank_pair-relu,cell_area_um2,4108.63
+pim_bank_pair-relu,core_area_um2,8097.29
+pim_bank_pair-relu,die_area_um2,8496.32
+pim_bank_pair-relu,excepted_endpoints,0
+pim_bank_pair-relu,exceptions,2
+pim_bank_pair-relu,hold_slack_ns,0.014517
+pim_bank_pair-relu,period_ns,0.938
+pim_bank_pair-relu,power_mw,32.1033
+pim_bank_pair-relu,setup_slack_ns,0.047487
+pim_bank_pair-relu,synth_cells,23291
+pim_bank_pair-relu,timed_endpoints,17014
+pim_bank_pair-relu,wire_length_um,248778
 pim_channel,bench_columns_per_cycle,1
 pim_channel,cell_area_um2,2032.16
 pim_channel,core_area_um2,104641

@@ -17,7 +17,7 @@ keep = ["placement", "outline"]
 reason = "release 1.1 is a functional ECO on the 1.0 layout (eco/, flow/pim_bank_pair/relu.tcl)"
 
 # Size of the change, counted from the patch before the layout run (partition run
-# record 09): 295 patch cells and the input buffer, 37 spare groups of 10 cells, and a quarter
+# record 10): 295 patch cells and the input buffer, 37 spare groups of 10 cells, and a quarter
 # of the patch again for timing repair; nets are the patch's 295 new nets, the 259 nets that
 # gain a pin, the 256 that lose one, the port, scan and spare tie nets, and a quarter again.
 # The change removes, resizes and moves no cell of the 1.0 layout.

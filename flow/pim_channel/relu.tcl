@@ -23,6 +23,10 @@ constrain_partition_legs
 set_dont_touch [bank_nets]
 set block [ord::get_db_block]
 
+# A DEF holds no supply connection rules, so the new cells and the fill need them again
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 set start_places [eco_place_snapshot]
 set start_nets [eco_net_snapshot]
 
