@@ -159,8 +159,8 @@ the case of R3-1 seen from the bar's other side.
      - A read-only ``FEATURES`` at 0x0C, bit 0 set on a block with the ReLU. Release 1.0 reads it as zero, because unlisted addresses read as zero
      - ``relu_regs`` (ring reads of ``FEATURES`` in ``IDLE``, ``ISSUING`` and ``DRAINING``, and a probe write during a run dropped with ``ERR.PROG_DROP``)
 
-Of these, only release 1.0.1's view table (PR-3) and parts of the ECO's
-checks have been run so far:
+Release 1.0.1's view table (PR-3) has been run in full. Of the ECO's checks,
+these have been run so far:
 
 .. list-table::
    :header-rows: 1
@@ -169,18 +169,18 @@ checks have been run so far:
    * - Check
      - State
    * - ``pim_bank_pair-relu``
-     - A first run, before the bench patch was in. Equivalence with the patched synthesis and with the patched RTL passed, and so did DRC, LVS, slack (setup +46.3 ps against 1.0's +90.4 ps, hold +14.5 ps as in 1.0), electrical, placement, grid and power. The released bench failed ``errors``, ``reset_min`` and ``random`` on ``FEATURES`` (the ring read of 0x0C returned 01 where 1.0 expects 00), and mutants and gate-level simulation stopped on the same reads. ``[frozen]`` failed on one start cell moved by two sites in repair, which has been held fixed since
+     - SIGNOFF PASS on the ECO layout at commit ``c42717c``, with the patched bench (``relu_data``, ``relu_regs``), its coverage and mutants, equivalence of the ECO netlist with the patched synthesis and with the patched RTL, and the frozen placement and outline of 1.0 (partition run record 10). A first run, before the bench patch was in, failed on the released bench's read of 0x0C and on one start cell that repair had shifted by two sites; the start cells have been held fixed through repair since
    * - ``pim_channel-relu``
-     - Not yet run
+     - Run on the ECO layout; its result stands in top run record 13. A first run failed the grid check on supply pins of fill and new cells that a layout read from DEF had left unconnected, which the script mends
    * - Scan check and shift simulation on the ECO netlists
      - Passed on both levels, with the spare flops listed off the chains (lengths in *Integration notes*)
-   * - Rest of ``make eco-checks`` (floorplan, four-state simulation, flat timing)
-     - Not yet run
-   * - ``relu_data`` and ``relu_regs`` on the patched bench
+   * - Floorplan check and four-state simulation on the ECO layouts
+     - Passed
+   * - Flat timing of the ECO layouts
      - Not yet run
    * - ECO's planted faults
-     - Not yet run
-   * - Views of the ECO layouts against flat timing
+     - Seven faults in ``pim_channel-relu``, each seen caught in a faults run of that configuration before the RTL patch moved the ReLU into the lane; after the move, in its sign-off run (top run record 13)
+   * - Views of the ECO layouts against flat timing, hand-off of 1.1
      - Not yet run
    * - Release runs of 1.1
      - Not yet run
