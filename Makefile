@@ -277,14 +277,16 @@ HANDOFF_WORK ?= $(BUILD)/handoff_sdc
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_VIEWS_pim_channel = $(HANDOFF_DIR)/pim_bank_pair/pim_bank_pair_$$role.lib
 HANDOFF_BLOCKS_pim_channel := pim_bank_pair
+# Each level's modes come from signoff/LEVEL$(HANDOFF_CONFIG_SUFFIX).toml
+HANDOFF_CONFIG_SUFFIX ?=
 
 # $(call standalone_sdc,LEVEL)
 define standalone_sdc
-	@set -- $(call sdc_modes,$(1)); \
+	@set -- $(call sdc_modes,$(1)$(HANDOFF_CONFIG_SUFFIX)); \
 	while [ $$# -ge 2 ]; do \
 	    mode=$$1; sdc=$$2; shift 2; \
 	    base=$(HANDOFF_WORK)/$(1).$$mode.base.sdc; \
-	    also=$$($(call sdc_also,$(1)) $$mode); \
+	    also=$$($(call sdc_also,$(1)$(HANDOFF_CONFIG_SUFFIX)) $$mode); \
 	    $(PYTHON) flow/lib/standalone_sdc.py base $$sdc $$also --out $$base --clocks $$base.clocks || exit 1; \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        role=$$(echo $$corner | sed 's/SS/slow/;s/TT/typical/;s/FF/fast/'); \

@@ -21,11 +21,7 @@ foreach partition [get_cells -quiet -filter "ref_name == pim_bank_pair" *] {
         lappend partition_views $partition
     }
 }
-# The band's file: the 1.0 partition's, unless a file that sources this one names another
-if {![info exists partition_view_guard]} {
-    set partition_view_guard build/pim_bank_pair/views/pim_bank_pair_view_guard.sdc
-}
 if {[llength $partition_views]} {
-    source $partition_view_guard
+    source build/pim_bank_pair/views/pim_bank_pair_view_guard.sdc
     pim_bank_pair_view_guard $partition_views 28 8 0.95 1.05
 }

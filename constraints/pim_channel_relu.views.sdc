@@ -1,5 +1,28 @@
-# pim_channel, release 1.1: the guard band of the ECO partition's timing views
+# pim_channel, release 1.1: the guard band of the ECO partition's timing views (ps)
 #
-# As pim_channel.views.sdc, with the views that are written from the partition's ECO layout.
-set partition_view_guard build/relu/pim_bank_pair/views/pim_bank_pair_view_guard.sdc
-source constraints/pim_channel.views.sdc
+# As pim_channel.views.sdc, with the views of the partition's ECO layout. Read after
+# pim_channel.func.sdc or pim_channel.shift.sdc wherever the partitions are timed by
+# their views: sign-off and the hand-off's stand-alone constraints. The checks at each
+# partition's inputs and its clock-to-output arcs take the band that the views' writer gives,
+# with the uncertainty and derates of the mode's SDC. Synthesis, the layout flow and flat timing
+# read the mode's SDC alone: the layout was built with the partition's layout views, and flat
+# timing reads the partitions as netlists.
+# The band applies to a copy that links to one of the views (libraries pim_bank_pair_slow,
+# _typical and _fast). A copy read as a netlist, as in flat timing with these constraints, takes
+# none, nor does one that links to another library, as the sign-off command's stand-in for an
+# unbuilt block before layout.
+set partition_views {}
+foreach partition [get_cells -quiet -filter "ref_name == pim_bank_pair" *] {
+    if {[get_property $partition is_hierarchical]} {
+        continue
+    }
+    set cell [get_property $partition liberty_cell]
+    if {$cell ni {{} NULL} && [get_name [get_property $cell library]] in
+            {pim_bank_pair_slow pim_bank_pair_typical pim_bank_pair_fast}} {
+        lappend partition_views $partition
+    }
+}
+if {[llength $partition_views]} {
+    source build/relu/pim_bank_pair/views/pim_bank_pair_view_guard.sdc
+    pim_bank_pair_view_guard $partition_views 28 8 0.95 1.05
+}

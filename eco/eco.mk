@@ -176,7 +176,7 @@ eco-views-pim_channel: $(ECO_TOP_LIBS)
 # Spare flops stay off the chains: one in each spare group, 37 groups in the partition and 19
 # in the top (flow/lib/eco.tcl sizes them at 1% of each level's cell area).
 ECO_SPARE_FLOPS := pim_bank_pair:spare_*_ff*=37 pim_channel:spare_*_ff*=19
-ECO_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+ECO_SIGNOFF_DIR ?= $(BUILD)/signoff
 ECO_CHECK_INPUTS := CHECK_PARTITION_DEF=$(ECO_PAIR)/eco.def CHECK_TOP_DEF=$(ECO_TOP)/final.def \
     CHECK_PARTITION_NETLIST=$(ECO_PAIR)/eco.v CHECK_TOP_NETLIST=$(ECO_TOP)/final.v \
     CHECK_PARTITION_SYNTH=$(ECO_PAIR)/synth.v CHECK_PARTITION_LEF=$(ECO_PAIR)/pim_bank_pair.lef \
@@ -200,3 +200,44 @@ eco-checks:
 	$(MAKE) --no-print-directory flat-timing $(ECO_FLAT_INPUTS) || failed=1; \
 	exit $$failed
 .PHONY: eco-checks
+
+# The top's abstract from its ECO layout
+$(ECO_TOP)/views.sum: FORCE $(ECO_TOP)/final.odb
+	$(call content_stamp,flow/pim_channel/views.tcl $(TOP_SETTINGS) $(ECO_TOP)/final.def $(ECO_PAIR)/pim_bank_pair.lef,"$(PNR_VERSION)")
+
+$(ECO_TOP)/pim_channel.lef: TOP_BUILD := $(ECO_TOP)
+$(ECO_TOP)/pim_channel.lef: PARTITION_LEF := $(ECO_PAIR)/pim_bank_pair.lef
+$(ECO_TOP)/pim_channel.lef: PARTITION_LIB := $(ECO_PAIR)/pim_bank_pair_slow.lib
+$(ECO_TOP)/pim_channel.lef: $(ECO_TOP)/views.sum
+	$(call top_view,SS,$(ECO_TOP)/logs/views_abstract.log)
+
+# Hand-off of release 1.1
+# The hand-off and its read-back take each level's sign-off run by the level's name, so the
+# ECO's runs are linked under those names.
+ECO_HANDOFF_DIR ?= $(ECO_BUILD)/handoff
+ECO_SIGNOFF_LEVELS := $(ECO_BUILD)/signoff_levels
+ECO_HANDOFF_SETTINGS := HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_WORK=$(ECO_BUILD)/handoff_sdc HANDOFF_CONFIG_SUFFIX=_relu \
+    SIGNOFF_DIR=$(ECO_SIGNOFF_LEVELS) HANDOFF_CHECK_DIR=$(ECO_BUILD)/handoff_check VIEW_ACCURACY_DIR=$(ECO_BUILD)/view_accuracy
+
+eco-signoff-levels:
+	@mkdir -p $(ECO_SIGNOFF_LEVELS)
+	@for level in $(LEVELS); do ln -sfn $(abspath $(ECO_SIGNOFF_DIR))/$${level}_relu $(ECO_SIGNOFF_LEVELS)/$$level; done
+
+eco-handoff: SIGNOFF_DIR := $(ECO_SIGNOFF_LEVELS)
+eco-handoff: eco eco-signoff-views-pim_bank_pair eco-views-pim_channel $(ECO_TOP)/pim_channel.lef eco-signoff-levels
+	$(PYTHON) flow/lib/handoff.py --out $(ECO_HANDOFF_DIR) \
+	    $(call handoff_level,pim_bank_pair,$(ECO_PAIR),$(ECO_PAIR)/eco.gds,$(ECO_PAIR)/eco.v,$(ECO_PAIR)/eco.def,$(ECO_PAIR)/eco.spef) \
+	    $(call handoff_level,pim_channel,$(ECO_TOP),$(ECO_TOP)/final.gds,$(ECO_TOP)/final.v,$(ECO_TOP)/final.def,$(ECO_TOP)/final.spef)
+	$(MAKE) --no-print-directory handoff-sdc $(ECO_HANDOFF_SETTINGS)
+
+eco-handoff-check: eco-signoff-levels
+	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_SETTINGS)
+
+.PHONY: eco-signoff-levels eco-handoff eco-handoff-check
+
+# The README's picture of the 1.1 top, with the ECO's cells and the spare cells marked
+eco-readme-picture: $(ECO_TOP)/final.gds $(ECO_TOP)/final.def $(ECO_PAIR)/eco.def flow/lib/eco_picture.py
+	$(PYTHON) flow/lib/eco_picture.py --gds $(ECO_TOP)/final.gds --def $(ECO_TOP)/final.def \
+	    --partition-def $(ECO_PAIR)/eco.def --layers $(KIT_DIR)/KLayout/asap7.lyp \
+	    --out doc/images/pim_channel_relu_layout.png
+.PHONY: eco-readme-picture
