@@ -244,6 +244,12 @@ In the RTL the partitions' chains are joined in that order and the top's
 own scan outputs are tied low, because the top's chains are stitched in the
 layout.
 
+Chain lengths: each partition chain holds 938 flops, top chains 0 to 7 hold
+3,752, chain 8 1,044, chain 9 1,045 and chain 10 67. In release 1.1
+partition chain 2 holds 939 (the ``bc_relu`` input register) and inverts,
+top chains 2 and 6 hold 3,756, chain 8 1,045 and inverts, and chain 9 1,047.
+The spare flops of release 1.1 are on no chain (integration notes, *Scan*).
+
 ``pim_bank_pair``
 ~~~~~~~~~~~~~~~~~
 
