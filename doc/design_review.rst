@@ -171,7 +171,7 @@ these have been run so far:
    * - ``pim_bank_pair-relu``
      - SIGNOFF PASS on the ECO layout at commit ``c42717c``, with the patched bench (``relu_data``, ``relu_regs``), its coverage and mutants, equivalence of the ECO netlist with the patched synthesis and with the patched RTL, and the frozen placement and outline of 1.0 (partition run record 10). A first run, before the bench patch was in, failed on the released bench's read of 0x0C and on one start cell that repair had shifted by two sites; the start cells have been held fixed through repair since
    * - ``pim_channel-relu``
-     - Run on the ECO layout; its result stands in top run record 13. A first run failed the grid check on supply pins of fill and new cells that a layout read from DEF had left unconnected, which the script mends
+     - Every check passes but the ECO's own goal on rerouted nets, 310 against at most 116 (top run record 13, in ``signoff/pending``). A first run failed the grid check on supply pins of fill and new cells that a layout read from DEF had left unconnected, which the script mends
    * - Scan check and shift simulation on the ECO netlists
      - Passed on both levels, with the spare flops listed off the chains (lengths in *Integration notes*)
    * - Floorplan check and four-state simulation on the ECO layouts
@@ -179,7 +179,7 @@ these have been run so far:
    * - Flat timing of the ECO layouts
      - Not yet run
    * - ECO's planted faults
-     - Seven faults in ``pim_channel-relu``, each seen caught in a faults run of that configuration before the RTL patch moved the ReLU into the lane; after the move, in its sign-off run (top run record 13)
+     - Seven faults in ``pim_channel-relu``, each caught, in a faults run before the RTL patch moved the ReLU into the lane and again in the configuration's sign-off run after it (top run record 13). The eighth, ``bc_relu`` one cycle late in the broadcast, passes every run, because ``SHIFT`` changes only in ``IDLE``: no output of the block shows it, and only the equivalence checks would
    * - Views of the ECO layouts against flat timing, hand-off of 1.1
      - Not yet run
    * - Release runs of 1.1

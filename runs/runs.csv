@@ -36,3 +36,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 11-views-mended,pim_channel,views,,,,,,,"views from the final netlists and the sign-off extraction, the top's flat, bands 4 ps (partition) and 1 ps (top): every line within the bar, worst -10.4 ps"
 12-signoff-release-1.0.1,pim_channel,sign-off,97.2,0,10.5,0,0,2032,"make signoff from a clean clone at f9c4754: SIGNOFF PASS both levels, all own checks pass, layouts identical to 1.0; handoff-check and view-accuracy PASS; release runs PASS at f4220a0"
 10-relu-eco,pim_bank_pair,sign-off,47.5,0,14.5,0,0,4109,"release 1.1 ECO on the 1.0 layout at c42717c: 295-cell patch and 370 spare cells, no 1.0 cell moved or removed, 892 nets rerouted; SIGNOFF PASS pim_bank_pair-relu"
+13-relu-eco,pim_channel,sign-off,97.5,0,10.5,0,0,2057,"release 1.1 ECO on the 1.0 top at f41f705: 24-cell patch and 190 spare cells, 8 read-mux gates replaced, no 1.0 cell moved; SIGNOFF FAIL pim_channel-relu on its own goal of at most 116 rerouted nets (310), every other check passing"

@@ -31,3 +31,69 @@ and new cells on no net, and could not count their current in the drop
 analysis: a DEF carries no supply connection rules, so the session's
 ``global_connect`` tied nothing. The script now adds the two rules before
 it places anything.
+
+Sign-off
+--------
+
+The whole run of ``pim_channel-relu`` at commit ``f41f705`` (with
+``--record``), on the partition's ECO views with their guard band::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       7 of 7 items passed
+    FAIL  goals        6 of 7 items passed
+            fail nets_rerouted: 310 (at most 116)
+    figures: cell_area_um2=2057 setup_slack_ns=0.097504 hold_slack_ns=0.010527
+        power_mw=262.07
+    SIGNOFF FAIL pim_channel-relu (not signed off): 30 passed; failed: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (record 12)
+     - 1.1 ECO
+     - Goal
+   * - Setup slack, SS
+     - +97.2 ps
+     - +97.5 ps
+     -
+   * - Hold slack, FF
+     - +10.5 ps
+     - +10.5 ps
+     -
+   * - Static drop, VDD
+     - 2.32%
+     - 2.33%
+     - at most 2.5%
+   * - Cells added, removed
+     -
+     - 220, 8
+     - at most 220, 8
+   * - Cells resized, moved
+     -
+     - 0, 0
+     - 0, 0
+   * - Nets rerouted
+     -
+     - 310
+     - at most 116
+
+The goal on rerouted nets is missed. Of the 310 nets, 49 are new and 64 have
+pins that the change adds or removes, which is what the goal counted (113
+and a quarter again). The other 197 keep their pins, and the router moved
+their wires to make way: the tie nets of the spare groups and the new
+cells' pins sit under wires that ran over the fill there. Two more trials
+held the wires of the unchanged nets as special wiring during detailed
+routing, which the router only avoids, and freed those within reach of a
+new cell, since with every wire held 33 pins of new cells had no way in.
+Freeing the nets within 1 um of a new cell on any layer left 313 nets
+rerouted, freeing only those on M1 to M3 over a new cell left 309, and
+setup fell to +87.7 ps on the router's extraction. Neither trial changed the
+count, so the layout stays as it was and the miss stands in
+``signoff/pending`` with its cause. The goal is not raised after the fact.
+
+Not run here: flat timing and the views of the ECO layouts, the hand-off of
+1.1 and its read-back, and the release runs.
