@@ -174,13 +174,11 @@ these have been run so far:
      - Every check passes but the ECO's own goal on rerouted nets, 310 against at most 116 (top run record 13, in ``signoff/pending``). A first run failed the grid check on supply pins of fill and new cells that a layout read from DEF had left unconnected, which the script mends
    * - Scan check and shift simulation on the ECO netlists
      - Passed on both levels, with the spare flops listed off the chains (lengths in *Integration notes*)
-   * - Floorplan check and four-state simulation on the ECO layouts
-     - Passed
-   * - Flat timing of the ECO layouts
-     - Not yet run
+   * - Floorplan check, four-state simulation and flat timing on the ECO layouts
+     - Passed; flat timing at SS and FF in both modes, setup +41.8 ps and hold +6.4 ps (top run record 13)
    * - ECO's planted faults
      - Seven faults in ``pim_channel-relu``, each caught, in a faults run before the RTL patch moved the ReLU into the lane and again in the configuration's sign-off run after it (top run record 13). The eighth, ``bc_relu`` one cycle late in the broadcast, passes every run, because ``SHIFT`` changes only in ``IDLE``: no output of the block shows it, and only the equivalence checks would
    * - Views of the ECO layouts against flat timing, hand-off of 1.1
-     - Not yet run
+     - The 1.1 set is built and read back, and its views meet release 1.0.1's bar (top run record 13)
    * - Release runs of 1.1
      - Not yet run

@@ -95,5 +95,28 @@ setup fell to +87.7 ps on the router's extraction. Neither trial changed the
 count, so the layout stays as it was and the miss stands in
 ``signoff/pending`` with its cause. The goal is not raised after the fact.
 
-Not run here: flat timing and the views of the ECO layouts, the hand-off of
-1.1 and its read-back, and the release runs.
+Flat timing, views and hand-off
+-------------------------------
+
+On the ECO layouts as their sign-off runs judged them, in the same build:
+
+- ``make flat-timing`` with the ECO's inputs (what ``make eco-checks`` runs)
+  passes in both modes at SS and FF, eight copies. Functional setup at SS is
+  +41.8 ps (1.0: +61.8 ps), hold at FF +6.4 ps (1.0: +5.7 ps), and the
+  boundary paths +95.9 ps and +7.9 ps (1.0: +111.8 ps and +7.4 ps). The
+  partition's new AND gate on the holding-row input takes the 20 ps.
+- ``make eco-handoff`` wrote the 1.1 set (32 files with the manifest) and
+  ``make eco-handoff-check`` read it back: the two-copy link, the pins of
+  all three corners' Liberty against the LEF, the south edge pin by pin, and
+  each level's stand-alone SDC against its sign-off run's worst slack
+  (every line within 0.001 ps) pass, and the read-back fails on each of the
+  five spoiled copies as it must.
+- ``make view-accuracy`` on that set passes release 1.0.1's bar at every
+  corner in both modes, with the ``bc_relu`` pin in the ``bc`` group: the
+  partition's view reads -7.4 to -1.1 ps against flat timing, the top's
+  -5.9 to -0.5 ps, and the partitions inside the top -10.4 to -3.9 ps, as in
+  1.0.1.
+
+Not run here: the release runs of 1.1, which cannot pass while the goal is
+missed, and ``make signoff`` of the four configurations from a clean
+checkout (run record 14).
