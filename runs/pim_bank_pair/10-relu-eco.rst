@@ -11,9 +11,12 @@ Finding the patch
 ``flow/lib/eco_patch.py`` compares the 1.0 synthesis with the patched one at
 every endpoint (register data and enable inputs, macro inputs, outputs) by
 random simulation, 8,192 patterns with every register, macro output and input
-port a shared variable and ``scan_en`` at 0. Of 4,955 endpoints, 257 changed:
-the 256 holding-byte inputs (``gen_lane[*].u_lane.holding_byte[*]``) and the
-new input register ``u_control.relu``. Each is rebuilt on the 1.0 layout from
+port a shared variable and ``scan_en`` at 0. Of 4,955 endpoints, 257 changed,
+and no other:
+
+- ``gen_lane[L].u_lane.holding_byte[B]$_SDFF_PP0_/D`` for every lane L from 0
+  to 31 and bit B from 0 to 7 (256 endpoints, function differs),
+- ``u_control.relu$_DFF_P_/D`` (new). Each is rebuilt on the 1.0 layout from
 the patched synthesis' fan-in cone, back to nets that the layout already has.
 
 The first patched RTL put the ReLU inside the requantizer. Synthesis then
