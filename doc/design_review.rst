@@ -181,4 +181,4 @@ these have been run so far:
    * - Views of the ECO layouts against flat timing, hand-off of 1.1
      - The 1.1 set is built and read back, and its views meet release 1.0.1's bar (top run record 13)
    * - Release runs of 1.1
-     - Not yet run
+     - ``pim_bank_pair-relu`` passed its release run from a clean checkout (top run record 14). The top's was not made: a release run allows nothing open, and its rerouted-nets goal is

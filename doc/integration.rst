@@ -329,4 +329,5 @@ included. The cells of group G are named ``spare_G_gate0`` to
 Seen from the die, the 1.1 hand-off differs from release 1.0.1's only by the
 partition's pin ``bc_relu``, the chain lengths and inversions above and the
 spare cells. The views are written again from the ECO layouts, so their
-figures move with the change. The 1.1 hand-off has not been built yet.
+figures move with the change. ``make eco-handoff`` builds the 1.1 set and
+``make eco-handoff-check`` reads it back (top run records 13 and 14).
