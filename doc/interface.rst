@@ -248,7 +248,10 @@ Chain lengths: each partition chain holds 938 flops, top chains 0 to 7 hold
 3,752, chain 8 1,044, chain 9 1,045 and chain 10 67. In release 1.1
 partition chain 2 holds 939 (the ``bc_relu`` input register) and inverts,
 top chains 2 and 6 hold 3,756, chain 8 1,045 and inverts, and chain 9 1,047.
-The spare flops of release 1.1 are on no chain (integration notes, *Scan*).
+The reset synchronizers and the first stage of each ring crossing
+synchronizer are on no chain. Neither are release 1.1's spare flops,
+``spare_*_ff*`` (37 in each partition and 19 at the top), whose inputs are
+tied until a later fix uses them (integration notes, *Scan*).
 
 ``pim_bank_pair``
 ~~~~~~~~~~~~~~~~~

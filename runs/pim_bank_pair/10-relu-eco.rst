@@ -50,7 +50,8 @@ synthesis holds a net equal to the layout's holding-byte input and the patch
 is one AND gate a bit and one gate a lane: 295 cells (the register, 257 AND2,
 28 AOI21, 4 AO21, 5 inverters), no removal, 256 endpoints rewired. The new
 pin ``bc_relu`` stands one M5 track east of ``bc_shift[4]`` with its input
-buffer. The new register is a scan flop ahead of ``u_control.readout_acc``
+buffer. Compared with the 1.0 DEF, the other 932 pins keep their shapes and
+places, and the top's 4,721 do too. The new register is a scan flop ahead of ``u_control.readout_acc``
 on chain 2, which becomes 939 flops long.
 
 Layout and repair
