@@ -51,8 +51,14 @@ row and changes only documents and records:
       SIGNOFF PASS pim_bank_pair-relu: 30 passed; not applicable: antenna,
           rebuilt, levels, faults
 
-- The top's release run was not made: a release run allows nothing open,
-  and the top's goal miss is open.
+- The whole run of ``pim_channel-relu``, with the miss in
+  ``signoff/pending``, reads it as open and passes everything else::
+
+      OPEN  goals        6 of 7 items passed
+      PASS  record       16 of 16 items passed
+      SIGNOFF OPEN pim_channel-relu (not signed off): 31 passed; open: goals
+
+  Its release run was not made: a release run allows nothing open.
 - ``make eco-handoff`` wrote the 1.1 set (32 files and the manifest), and
   ``make eco-handoff-check`` passed: the read-back, the five spoiled copies
   and the views against flat timing (partition -7.4 to -1.1 ps, top -5.9 to
