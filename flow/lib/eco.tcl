@@ -366,3 +366,178 @@ proc eco_place_snapshot {} {
     }
     return $places
 }
+
+# Placement and routing that leave the start's wires alone
+# The router moves the wires of neighbouring nets to reach a new cell's pins. A new cell that
+# stands where no M2 wire or V1 via of the start runs needs no such move, and with every other
+# net's wires held the router then reroutes only the nets whose pins change.
+
+# Sites, as "row column", under a start wire on routing levels 1 to LEVELS or a via from them
+proc eco_wired_sites {levels} {
+    set block [ord::get_db_block]
+    set row [lindex [$block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    lassign [$row getOrigin] x0 y0
+    set ::eco_site_grid [list $x0 $y0 $site_width $row_height]
+    set wired [dict create]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    continue
+                }
+                set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level < 1 || $level > $levels} {
+                continue
+            }
+            for {set r [expr {([$shape yMin] - $y0) / $row_height}]} {$r <= ([$shape yMax] - $y0 - 1) / $row_height} {incr r} {
+                for {set c [expr {([$shape xMin] - $x0) / $site_width}]} {$c <= ([$shape xMax] - $x0 - 1) / $site_width} {incr c} {
+                    dict set wired "$r $c" 1
+                }
+            }
+        }
+    }
+    return $wired
+}
+
+# Places each cell on the nearest run of free sites that no start wire crosses, within a window
+# around where it stands, and legalizes the few that find none
+proc eco_place_clear {insts wired} {
+    lassign $::eco_site_grid x0 y0 site_width row_height
+    set block [ord::get_db_block]
+    set moving [dict create]
+    foreach inst $insts {
+        dict set moving $inst 1
+    }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving $inst] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set r [expr {([$box yMin] - $y0) / $row_height}]} {$r <= ([$box yMax] - $y0 - 1) / $row_height} {incr r} {
+            for {set c [expr {([$box xMin] - $x0) / $site_width}]} {$c <= ([$box xMax] - $x0 - 1) / $site_width} {incr c} {
+                dict set taken "$r $c" 1
+            }
+        }
+    }
+    set rows [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set first [expr {($x - $x0) / $site_width}]
+        dict set rows [expr {($y - $y0) / $row_height}] [list [$row getOrient] $first \
+            [expr {$first + [$row getSiteCount] - 1}]]
+    }
+
+    set unplaced {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set width [expr {([[$inst getMaster] getWidth] + $site_width - 1) / $site_width}]
+        set height [expr {[[$inst getMaster] getHeight] / $row_height}]
+        set wanted_row [expr {($y - $y0) / $row_height}]
+        set wanted_column [expr {($x - $x0) / $site_width}]
+        set best {}
+        set best_cost inf
+        for {set dr -40} {$dr <= 40} {incr dr} {
+            set r [expr {$wanted_row + $dr}]
+            if {![dict exists $rows $r] || ![dict exists $rows [expr {$r + $height - 1}]]
+                    || abs($dr) * $row_height >= $best_cost} {
+                continue
+            }
+            lassign [dict get $rows $r] orient first last
+            for {set dc 0} {$dc <= 1500 && abs($dr) * $row_height + $dc * $site_width < $best_cost} {incr dc} {
+                foreach c [list [expr {$wanted_column + $dc}] [expr {$wanted_column - $dc}]] {
+                    if {$c < $first || $c + $width - 1 > $last} {
+                        continue
+                    }
+                    set clear 1
+                    for {set k 0} {$clear && $k < $width} {incr k} {
+                        for {set h 0} {$h < $height} {incr h} {
+                            set key "[expr {$r + $h}] [expr {$c + $k}]"
+                            if {[dict exists $taken $key] || [dict exists $wired $key]} {
+                                set clear 0
+                                break
+                            }
+                        }
+                    }
+                    set cost [expr {abs($dr) * $row_height + abs($c - $wanted_column) * $site_width}]
+                    if {$clear && $cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $r $c $orient]
+                    }
+                }
+            }
+        }
+        if {$best eq {}} {
+            lappend unplaced $inst
+            continue
+        }
+        lassign $best r c orient
+        $inst setOrient $orient
+        $inst setLocation [expr {$x0 + $c * $site_width}] [expr {$y0 + $r * $row_height}]
+        $inst setPlacementStatus PLACED
+        for {set k 0} {$k < $width} {incr k} {
+            for {set h 0} {$h < $height} {incr h} {
+                dict set taken "[expr {$r + $h}] [expr {$c + $k}]" 1
+            }
+        }
+    }
+    puts "ECO clear places: [expr {[llength $insts] - [llength $unplaced]}] of [llength $insts] cells"
+    if {[llength $unplaced]} {
+        eco_legalize $unplaced
+    }
+}
+
+# Each net's wires become special wiring, which the router only avoids, and its own wire is set
+# aside until eco_release_wires puts it back
+proc eco_hold_wires {nets} {
+    set held {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $special $via $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+        }
+        $wire detach
+        $net setSpecial
+        lappend held [list $net $wire $special]
+    }
+    return $held
+}
+
+proc eco_release_wires {held} {
+    foreach item $held {
+        lassign $item net wire special
+        odb::dbSWire_destroy $special
+        $net clearSpecial
+        $wire attach $net
+    }
+}

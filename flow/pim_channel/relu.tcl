@@ -44,7 +44,11 @@ set spare_masters {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NO
     INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R BUFx4_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
 set spares [eco_add_spares spare_ $spare_masters TIELOx1_ASAP7_75t_R 0.01 24]
 global_connect
-eco_legalize [concat $created $spares]
+# New cells on sites that no start wire on M2 crosses, so that the router moves no wire of
+# another net to reach them
+set wired [eco_wired_sites 2]
+eco_place_clear [concat $created $spares] $wired
+check_placement -verbose
 foreach inst $spares {
     $inst setDoNotTouch 1
 }
@@ -94,7 +98,8 @@ foreach inst [$block getInsts] {
         lappend repaired $inst
     }
 }
-eco_legalize $repaired
+eco_place_clear $repaired $wired
+check_placement -verbose
 global_route -end_incremental
 foreach net $held_nets {
     $net setDoNotTouch 0
@@ -119,11 +124,22 @@ foreach name $changed_nets {
 puts "ECO nets rerouted: [llength $changed_nets]"
 global_connect
 
+# The other nets keep their wires
+set changed [dict create]
+foreach name $changed_nets {
+    dict set changed $name 1
+}
+set held_wires [eco_hold_wires [lmap net [$block getNets] {
+    expr {[dict exists $changed [$net getName]] ? [continue] : $net}
+}]]
+puts "ECO wires held: [llength $held_wires]"
+
 set drc_report [file join $build_dir reports relu_drc.rpt]
 file delete $drc_report
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 puts "Router violations: [count_violations $drc_report]"
+eco_release_wires $held_wires
 puts "Antenna violations: [check_antennas -report_file [file join $build_dir reports relu_antenna.rpt]]"
 
 filler_placement $fill_cells
