@@ -481,6 +481,15 @@ removed and routed again (623 nets in the partition, 115 at the top). The
 router reports no violation and no antenna violation, and no start cell
 moves.
 
+The router also moves the wires of neighbouring nets to reach the pins of a
+new cell that stands under them. At the top, where the goal on rerouted nets
+leaves almost no room for that, each new cell goes on the nearest free sites
+that no start wire on M2 and no V1 via crosses, and the wires of every net
+whose pins do not change are held as special wiring, which the router only
+avoids, for the whole detailed route (top run record 13). The partition's
+ECO legalizes its new cells on any free site, and its router moved 269
+neighbouring nets, within the partition's goal.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -580,4 +589,8 @@ and a quarter again.
 
 A first run of ``pim_bank_pair-relu`` measured 724 cells added, none removed
 or resized, 955 nets rerouted, and one start cell moved by two sites in
-repair. The start's cells have been held fixed through repair since.
+repair. The start's cells have been held fixed through repair since, and the
+signed-off ECO has 692 cells added and 892 nets rerouted (partition run
+record 10). The top's first layout had 310 nets rerouted, 197 of them moved
+only to make way, which led to the placement on clear sites and the held
+wires above (top run record 13).

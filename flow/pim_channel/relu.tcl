@@ -85,7 +85,10 @@ foreach inst $held_insts {
     }
 }
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+# The new bc_relu legs run along the strip like the 1.0 legs, so their repair breaks wires
+# longer than the placement's limit as the 1.0 legs were: one leg that drove three partitions
+# over about 200 um read up to 322.6 ps at the last pin against the 319 ps limit
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $route_setup_margin {*}[eco_repair_options]
 repair_timing -hold -hold_margin $eco_hold_margin {*}[eco_repair_options]
 set spare_names [dict create]

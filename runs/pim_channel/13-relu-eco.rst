@@ -92,8 +92,48 @@ new cell, since with every wire held 33 pins of new cells had no way in.
 Freeing the nets within 1 um of a new cell on any layer left 313 nets
 rerouted, freeing only those on M1 to M3 over a new cell left 309, and
 setup fell to +87.7 ps on the router's extraction. Neither trial changed the
-count, so the layout stays as it was and the miss stands in
-``signoff/pending`` with its cause. The goal is not raised after the fact.
+count. The goal is not raised after the fact.
+
+The moves come from the new cells themselves: each one stood on free sites
+under M2 wires of other nets, which the router had to shift to reach its
+pins. The ECO now places every new cell on the nearest free sites that no
+start wire on M2 and no V1 via crosses (``eco_place_clear``; 2 of 214 cells
+found none within about 11 um of rows and 80 um along them in a trial and
+were legalized as before, in the run below none), and holds the wires of
+every net whose pins do not change for the whole detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ECO
+     - New nets
+     - Nets with changed pins
+     - Other nets moved
+     - Nets rerouted
+     - Setup, router's extraction
+   * - New cells legalized on any free site
+     - 49
+     - 64
+     - 197
+     - 310
+     - +100.0 ps
+   * - Same, other wires held except near new cells
+     - 49
+     - 64
+     - 196 and 200
+     - 309 and 313
+     - +97.6 and +87.7 ps
+   * - New cells on sites clear of M2, every other wire held
+     - 49
+     - 64
+     - 1
+     - 114
+     - +83.9 ps
+
+The counts come from comparing the nets of the two DEFs; the one other net
+there, ``scan_out[9]``, differs only in the text of an empty route. Holding
+every wire without moving the cells had left 33 pins of new cells with no
+way in.
 
 Flat timing, views and hand-off
 -------------------------------
