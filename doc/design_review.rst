@@ -171,7 +171,7 @@ these have been run so far:
    * - ``pim_bank_pair-relu``
      - SIGNOFF PASS on the ECO layout at commit ``c42717c``, with the patched bench (``relu_data``, ``relu_regs``), its coverage and mutants, equivalence of the ECO netlist with the patched synthesis and with the patched RTL, and the frozen placement and outline of 1.0 (partition run record 10). A first run, before the bench patch was in, failed on the released bench's read of 0x0C and on one start cell that repair had shifted by two sites; the start cells have been held fixed through repair since
    * - ``pim_channel-relu``
-     - Every check passes but the ECO's own goal on rerouted nets, 310 against at most 116 (top run record 13, in ``signoff/pending``). A first run failed the grid check on supply pins of fill and new cells that a layout read from DEF had left unconnected, which the script mends
+     - Every check passes but two of the ECO's own goals, 224 cells added against at most 220 and 117 nets rerouted against 116, both in ``signoff/pending`` (top run record 13). Earlier runs failed the grid check on supply pins that a layout read from DEF had left unconnected, the goal on rerouted nets by 310 where the router moved neighbouring wires, and the slew limit at one partition pin, which the script mends
    * - Scan check and shift simulation on the ECO netlists
      - Passed on both levels, with the spare flops listed off the chains (lengths in *Integration notes*)
    * - Floorplan check, four-state simulation and flat timing on the ECO layouts
@@ -181,4 +181,4 @@ these have been run so far:
    * - Views of the ECO layouts against flat timing, hand-off of 1.1
      - The 1.1 set is built and read back, and its views meet release 1.0.1's bar (top run record 13)
    * - Release runs of 1.1
-     - ``pim_bank_pair-relu`` passed its release run from a clean checkout (top run record 14). The top's was not made: a release run allows nothing open, and its rerouted-nets goal is
+     - ``pim_bank_pair-relu`` passed its release run from a clean checkout (top run record 14). The top's was not made: a release run allows nothing open, and two of its goals are

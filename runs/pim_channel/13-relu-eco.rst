@@ -135,6 +135,43 @@ there, ``scan_out[9]``, differs only in the text of an empty route. Holding
 every wire without moving the cells had left 33 pins of new cells with no
 way in.
 
+With held wires the new ``bc_relu`` legs route around the old ones, longer
+than their global routes. The whole run on that layout (commit ``f861e0b``)
+passed the goals but failed the slew limit at one pin::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst gen_pair[7].u_pair/bc_relu
+            0.3196 ns (at most 0.319)
+
+The leg drove partitions 5 to 7 from one BUFx12f over about 200 um. A
+quarter of each slew limit kept in hand by repair made it 322.6 ps. Repair
+now breaks the new legs at the placement's 120 um wire-length limit, as the
+1.0 legs were built, which adds four buffers and passes the check. That
+costs the goals: 224 cells added against 220 and 117 nets rerouted against
+116 (53 new, 64 with changed pins, none moved only to make way).
+
+Final run
+---------
+
+``make signoff`` of the two 1.1 configurations in the clean clone of top run
+record 14, brought forward to ``55a5753``, rebuilt the ECO and gave::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  frozen       5 of 5 items passed
+    FAIL  goals        5 of 7 items passed
+            fail cells_added: 224 (at most 220)
+            fail nets_rerouted: 117 (at most 116)
+    PASS  faults       7 of 7 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF FAIL pim_channel-relu (not signed off): 31 passed; failed: goals
+
+with setup +97.3 ps, hold +10.5 ps and a drop of 2.33%, and every project
+check passing on the ECO layouts. The two goal misses stand in
+``signoff/pending`` with their cause, so the configuration reads as open; a
+double-width rule on the new legs, in place of the buffers, would keep both
+goals and is not tried. The layout is byte for byte that of the working
+build and of the README's picture.
+
 Flat timing, views and hand-off
 -------------------------------
 

@@ -63,3 +63,21 @@ row and changes only documents and records:
   ``make eco-handoff-check`` passed: the read-back, the five spoiled copies
   and the views against flat timing (partition -7.4 to -1.1 ps, top -5.9 to
   -0.5 ps, partitions inside the top -10.4 to -3.9 ps).
+
+After the top's ECO changed
+---------------------------
+
+The top's ECO then placed its new cells on sites clear of start wires, held
+the other nets' wires while routing and broke the new legs at 120 um (top run
+record 13). In the same clone, brought forward to ``55a5753``, ``make
+signoff SIGNOFF_CONFIGS="pim_bank_pair_relu pim_channel_relu"`` rebuilt the
+changed stages (the partition's ECO again byte for byte, the top's anew) and
+gave::
+
+    signoff-pim_bank_pair_relu PASS
+    signoff-pim_channel_relu FAIL
+    check-floorplan check-scan check-xprop flat-timing eco-checks: pass
+
+``pim_channel-relu`` fails only two of its own goals by a few (224 cells
+against 220, 117 nets against 116), which ``signoff/pending`` now lists; the
+release runs of 1.1 were not made again after that.
