@@ -16,8 +16,10 @@ and no other:
 
 - ``gen_lane[L].u_lane.holding_byte[B]$_SDFF_PP0_/D`` for every lane L from 0
   to 31 and bit B from 0 to 7 (256 endpoints, function differs),
-- ``u_control.relu$_DFF_P_/D`` (new). Each is rebuilt on the 1.0 layout from
-the patched synthesis' fan-in cone, back to nets that the layout already has.
+- ``u_control.relu$_DFF_P_/D`` (new).
+
+Each is rebuilt on the 1.0 layout from the patched synthesis' fan-in cone,
+back to nets that the layout already has.
 
 The first patched RTL put the ReLU inside the requantizer. Synthesis then
 rebuilt the whole requantizer, and its cones met the 1.0 layout only deep in
