@@ -161,6 +161,19 @@ proc eco_apply_patch {patch flop_map} {
 }
 
 # Places each new cell at the middle of the cells and pins that it connects to
+# Where a connection pulls a new cell: a standard cell's origin, but the pin itself on a macro
+# or a partition, whose origin is a corner far from the pin
+proc eco_pin_point {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            return [list [expr {round($x)}] [expr {round($y)}]]
+        }
+    }
+    return [$inst getLocation]
+}
+
 proc eco_place_near_logic {insts} {
     set pending $insts
     set placed_names {}
@@ -184,7 +197,7 @@ proc eco_place_near_logic {insts} {
                     if {$status eq "NONE" || $status eq "UNPLACED"} {
                         continue
                     }
-                    lassign [$other_inst getLocation] x y
+                    lassign [eco_pin_point $other] x y
                     lappend xs $x
                     lappend ys $y
                 }
@@ -232,7 +245,7 @@ proc eco_place_near_logic {insts} {
                 foreach other [$net getITerms] {
                     set other_inst [$other getInst]
                     if {$other_inst ne $inst} {
-                        lassign [$other_inst getLocation] x y
+                        lassign [eco_pin_point $other] x y
                         lappend xs $x
                         lappend ys $y
                     }
