@@ -445,7 +445,9 @@ Layout
 ``flow/pim_bank_pair/relu.tcl`` and ``flow/pim_channel/relu.tcl`` apply the
 patch to the routed 1.0 databases with the steps in ``flow/lib/eco.tcl``.
 The start's cells are held (dont_touch and fixed) throughout. New cells go
-into free sites near the logic that they serve.
+into free sites near the logic that they serve: each is drawn to the middle
+of the cells and pins that it connects to, where a connection to a partition
+or a macro counts at that pin, not at the block's origin corner.
 
 Each register that the patch adds is placed as an SDFHx1 and stitched into a
 chain of its own clock, just ahead of a start register on the same clock:
@@ -593,4 +595,11 @@ repair. The start's cells have been held fixed through repair since, and the
 signed-off ECO has 692 cells added and 892 nets rerouted (partition run
 record 10). The top's first layout had 310 nets rerouted, 197 of them moved
 only to make way, which led to the placement on clear sites and the held
-wires above (top run record 13).
+wires above (top run record 13). Its next layouts still drew the new
+``bc_relu`` inverters and buffers towards the partitions' origin corners, so
+that the west tree ran down to the south margin and back up to the
+partitions' north pins, and one leg broke the slew limit at the last
+partition pin; breaking the legs at 120 um to mend it took four buffers more
+than the goal allows. Counted at the partitions' pins, the trees run along
+the north strip, and the same repair needs the six buffers that the goal
+allows (top run record 15).

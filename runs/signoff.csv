@@ -40,16 +40,16 @@ pim_channel,synth_cells,4982
 pim_channel,timed_endpoints,19990
 pim_channel,wire_length_um,441181
 pim_channel-relu,bench_columns_per_cycle,1
-pim_channel-relu,cell_area_um2,2057.43
+pim_channel-relu,cell_area_um2,2056.7
 pim_channel-relu,core_area_um2,104641
 pim_channel-relu,die_area_um2,106590
 pim_channel-relu,excepted_endpoints,772
 pim_channel-relu,exceptions,14
-pim_channel-relu,hold_slack_ns,0.010531
+pim_channel-relu,hold_slack_ns,0.010537
 pim_channel-relu,max_delays_ns,0.938
 pim_channel-relu,period_ns,0.938
-pim_channel-relu,power_mw,5.24265
-pim_channel-relu,setup_slack_ns,0.098053
+pim_channel-relu,power_mw,262.069
+pim_channel-relu,setup_slack_ns,0.101138
 pim_channel-relu,synth_cells,4991
 pim_channel-relu,timed_endpoints,20018
-pim_channel-relu,wire_length_um,443599
+pim_channel-relu,wire_length_um,442998
