@@ -1,18 +1,20 @@
 # Proofs that the two surviving mutants of the top change no output, and the
 # same jobs on caught mutants, which must come out different
-MUTANTS_BUILD := $(BUILD)/mutants
+MUTANTS_BUILD ?= $(BUILD)/mutants
 MUTANTS_DIR := formal/mutants
+# The RTL that the mutants are drawn on: the released tree, or release 1.1's patched copy
+MUTANTS_SRC ?= .
 
-.PHONY: prove-mutants prove-drain-count prove-loop-step prove-ring-request prove-ring-held-addr
+.PHONY: prove-mutants prove-mutants-relu prove-drain-count prove-loop-step prove-ring-request prove-ring-held-addr
 prove-mutants: prove-drain-count prove-loop-step prove-ring-request prove-ring-held-addr
 
 # Sequencer, compared by the equivalence checker
 # $(call prove_sequencer_mutant,NAME,EXPECT)
 define prove_sequencer_mutant
 	@rm -rf $(MUTANTS_BUILD)/$(1)/mutant && mkdir -p $(MUTANTS_BUILD)/$(1)/mutant/rtl
-	cp rtl/pim_sequencer.sv $(MUTANTS_BUILD)/$(1)/mutant/rtl/
+	cp $(MUTANTS_SRC)/rtl/pim_sequencer.sv $(MUTANTS_BUILD)/$(1)/mutant/rtl/
 	patch -s -p1 -d $(MUTANTS_BUILD)/$(1)/mutant < $(MUTANTS_DIR)/$(1).patch
-	$(call prove_mutant,pim_sequencer,rtl/pim_sequencer.sv,$(MUTANTS_BUILD)/$(1)/mutant/rtl/pim_sequencer.sv,rst_n,$(MUTANTS_BUILD)/$(1)/check,$(2))
+	$(call prove_mutant,pim_sequencer,$(MUTANTS_SRC)/rtl/pim_sequencer.sv,$(MUTANTS_BUILD)/$(1)/mutant/rtl/pim_sequencer.sv,rst_n,$(MUTANTS_BUILD)/$(1)/check,$(2))
 endef
 
 prove-drain-count:
@@ -30,7 +32,7 @@ RING_FILES = models/fakeram7_128x64.sv $(call design_files,pim_channel)
 define prove_ring_mutant
 	@rm -rf $(MUTANTS_BUILD)/$(1) && mkdir -p $(MUTANTS_BUILD)/$(1)
 	for side in golden mutant; do \
-	    mkdir -p $(MUTANTS_BUILD)/$(1)/$$side && cp -r rtl models $(MUTANTS_BUILD)/$(1)/$$side/ && \
+	    mkdir -p $(MUTANTS_BUILD)/$(1)/$$side && cp -r $(MUTANTS_SRC)/rtl models $(MUTANTS_BUILD)/$(1)/$$side/ && \
 	    { echo clock_gate_model.sv; printf "$$side/%s\n" $(RING_FILES); } > $(MUTANTS_BUILD)/$(1)/$$side/files.f || exit 1; \
 	done
 	patch -s -p1 -d $(MUTANTS_BUILD)/$(1)/mutant < $(MUTANTS_DIR)/$(1).patch
@@ -46,3 +48,7 @@ prove-ring-request:
 
 prove-ring-held-addr:
 	$(call prove_ring_mutant,ring_held_addr,FAIL)
+
+# The same jobs on release 1.1's patched RTL, whose top mutation run leaves the same two survivors
+prove-mutants-relu: eco-src
+	$(MAKE) --no-print-directory prove-mutants MUTANTS_SRC=$(ECO_SRC) MUTANTS_BUILD=$(BUILD)/relu/mutants
