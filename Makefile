@@ -307,7 +307,17 @@ define standalone_sdc
 	$(PYTHON) flow/lib/handoff.py --out $(HANDOFF_DIR) --append $$generated
 endef
 
-handoff: final-pim_bank_pair signoff-views-pim_bank_pair final-pim_channel views-pim_channel
+# make handoff and make handoff-check give and read back the set of RELEASE: 1.1, the ECO's
+# layouts (eco/eco.mk), unless RELEASE=1.0.1 names the released layouts of 1.0
+RELEASE ?= 1.1
+HANDOFF_RELEASES := 1.0.1 1.1
+ifeq ($(filter $(RELEASE),$(HANDOFF_RELEASES)),)
+$(error RELEASE=$(RELEASE) has no hand-off set: give one of $(HANDOFF_RELEASES))
+endif
+handoff: handoff-$(RELEASE)
+handoff-check: handoff-check-$(RELEASE)
+
+handoff-1.0.1: final-pim_bank_pair signoff-views-pim_bank_pair final-pim_channel views-pim_channel
 	$(PYTHON) flow/lib/handoff.py --out $(HANDOFF_DIR) \
 	    $(call handoff_level,pim_bank_pair,$(PAIR_BUILD),$(PAIR_BUILD)/eco.gds,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/eco.def,$(PAIR_BUILD)/eco.spef) \
 	    $(call handoff_level,pim_channel,$(TOP_BUILD),$(TOP_BUILD)/final.gds,$(TOP_BUILD)/final.v,$(TOP_BUILD)/final.def,$(TOP_BUILD)/final.spef)
@@ -328,8 +338,10 @@ HANDOFF_READ_BACK = $(PYTHON) checks/handoff.py --signoff $(SIGNOFF_DIR) --kit $
     --block pim_channel --partition pim_bank_pair --sta $(STA)
 
 # The read-back, then the same read-back seen to fail on spoiled copies of the set, then the
-# views against flat timing; every step runs, and any failure fails the target
-handoff-check: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
+# views against flat timing; every step runs, and any failure fails the target. It reads the
+# set in HANDOFF_DIR against the sign-off runs in SIGNOFF_DIR.
+handoff-check-1.0.1: handoff-set-check
+handoff-set-check: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 	@failed=0; \
 	$(HANDOFF_READ_BACK) --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR) --report $(HANDOFF_CHECK_DIR)/report.txt \
 	    $(foreach level,$(LEVELS),$(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join("--mode $(level) " + mode["name"] + " " + mode["sdc"][0] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(level).toml)) \
@@ -359,7 +371,8 @@ view-accuracy: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 	    $(foreach mode,$(VIEW_ACCURACY_MODES),--mode $(mode)) $(foreach corner,$(VIEW_ACCURACY_CORNERS),--corner $(corner)) \
 	    --timer "$(VIEW_ACCURACY_TIMER)" --jobs 3 --threads $(THREADS)
 
-.PHONY: flat-timing views-pim_channel handoff handoff-sdc handoff-check view-accuracy
+.PHONY: flat-timing views-pim_channel handoff handoff-sdc handoff-check view-accuracy handoff-1.0.1 \
+    handoff-check-1.0.1 handoff-set-check
 
 # Sign-off of every level
 # Both levels are rebuilt to GDS, partition first, ECOs included, and then

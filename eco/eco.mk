@@ -223,17 +223,21 @@ eco-signoff-levels:
 	@mkdir -p $(ECO_SIGNOFF_LEVELS)
 	@for level in $(LEVELS); do ln -sfn $(abspath $(ECO_SIGNOFF_DIR))/$${level}_relu $(ECO_SIGNOFF_LEVELS)/$$level; done
 
-eco-handoff: SIGNOFF_DIR := $(ECO_SIGNOFF_LEVELS)
-eco-handoff: eco eco-signoff-views-pim_bank_pair eco-views-pim_channel $(ECO_TOP)/pim_channel.lef eco-signoff-levels
+# make handoff and make handoff-check (RELEASE=1.1, the default) run these; the eco- names stay
+eco-handoff: handoff-1.1
+eco-handoff-check: handoff-check-1.1
+
+handoff-1.1: SIGNOFF_DIR := $(ECO_SIGNOFF_LEVELS)
+handoff-1.1: eco eco-signoff-views-pim_bank_pair eco-views-pim_channel $(ECO_TOP)/pim_channel.lef eco-signoff-levels
 	$(PYTHON) flow/lib/handoff.py --out $(ECO_HANDOFF_DIR) \
 	    $(call handoff_level,pim_bank_pair,$(ECO_PAIR),$(ECO_PAIR)/eco.gds,$(ECO_PAIR)/eco.v,$(ECO_PAIR)/eco.def,$(ECO_PAIR)/eco.spef) \
 	    $(call handoff_level,pim_channel,$(ECO_TOP),$(ECO_TOP)/final.gds,$(ECO_TOP)/final.v,$(ECO_TOP)/final.def,$(ECO_TOP)/final.spef)
 	$(MAKE) --no-print-directory handoff-sdc $(ECO_HANDOFF_SETTINGS)
 
-eco-handoff-check: eco-signoff-levels
-	$(MAKE) --no-print-directory handoff-check $(ECO_HANDOFF_SETTINGS)
+handoff-check-1.1: eco-signoff-levels
+	$(MAKE) --no-print-directory handoff-set-check $(ECO_HANDOFF_SETTINGS)
 
-.PHONY: eco-signoff-levels eco-handoff eco-handoff-check
+.PHONY: eco-signoff-levels eco-handoff eco-handoff-check handoff-1.1 handoff-check-1.1
 
 # The README's picture of the 1.1 top, with the ECO's cells and the spare cells marked
 eco-readme-picture: $(ECO_TOP)/final.gds $(ECO_TOP)/final.def $(ECO_PAIR)/eco.def flow/lib/eco_picture.py
