@@ -26,8 +26,10 @@ south margin and back up. The patch's inverter ``relu_eco_0``, which drives
 the four west partitions, was placed at the middle of what it connects to,
 and ``eco_place_near_logic`` counted a partition at its origin, the
 south-west corner of its outline (y = 6.48 um), not at its ``bc_relu`` pin on
-the north edge. Repair then built its buffers from there. The east tree was
-drawn the same way, less far.
+the north edge. Repair then built its buffers from there. The east tree's
+cells stood on the north strip already (its inverter at (444.6, 125.8)), and
+its longest leg, to partitions 5 to 7, was the one that had broken the slew
+limit before the legs were broken at 120 um.
 
 Fix
 ---
