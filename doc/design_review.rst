@@ -159,8 +159,8 @@ the case of R3-1 seen from the bar's other side.
      - A read-only ``FEATURES`` at 0x0C, bit 0 set on a block with the ReLU. Release 1.0 reads it as zero, because unlisted addresses read as zero
      - ``relu_regs`` (ring reads of ``FEATURES`` in ``IDLE``, ``ISSUING`` and ``DRAINING``, and a probe write during a run dropped with ``ERR.PROG_DROP``)
 
-Release 1.0.1's view table (PR-3) has been run in full. Of the ECO's checks,
-these have been run so far:
+Release 1.0.1's view table (PR-3) has been run in full, and so has each of
+the ECO's checks:
 
 .. list-table::
    :header-rows: 1
@@ -171,14 +171,14 @@ these have been run so far:
    * - ``pim_bank_pair-relu``
      - SIGNOFF PASS on the ECO layout at commit ``c42717c``, with the patched bench (``relu_data``, ``relu_regs``), its coverage and mutants, equivalence of the ECO netlist with the patched synthesis and with the patched RTL, and the frozen placement and outline of 1.0 (partition run record 10). A first run, before the bench patch was in, failed on the released bench's read of 0x0C and on one start cell that repair had shifted by two sites; the start cells have been held fixed through repair since
    * - ``pim_channel-relu``
-     - Every check passes but two of the ECO's own goals, 224 cells added against at most 220 and 117 nets rerouted against 116, both in ``signoff/pending`` (top run record 13). Earlier runs failed the grid check on supply pins that a layout read from DEF had left unconnected, the goal on rerouted nets by 310 where the router moved neighbouring wires, and the slew limit at one partition pin, which the script mends
+     - SIGNOFF PASS, with every goal met: 220 cells added (at most 220), 8 removed, none resized or moved, 113 nets rerouted (at most 116), setup +101.1 ps, hold +10.5 ps (top run records 15 and 16). Earlier runs failed the grid check on supply pins that a layout read from DEF had left unconnected, the goal on rerouted nets by 310 where the router moved neighbouring wires, the slew limit at one partition pin, and then the goals on added cells and rerouted nets by the four buffers that mended it (top run record 13); with the new cells drawn to the partitions' pins, the new trees run along the north strip within the goals (top run record 15)
    * - Scan check and shift simulation on the ECO netlists
      - Passed on both levels, with the spare flops listed off the chains (lengths in *Integration notes*)
    * - Floorplan check, four-state simulation and flat timing on the ECO layouts
-     - Passed; flat timing at SS and FF in both modes, setup +41.8 ps and hold +6.4 ps (top run record 13)
+     - Passed on the final layouts; flat timing at SS and FF in both modes, setup +41.8 ps and hold +5.0 ps (top run record 16)
    * - ECO's planted faults
-     - Seven faults in ``pim_channel-relu``, each caught, in a faults run before the RTL patch moved the ReLU into the lane and again in the configuration's sign-off run after it (top run record 13). The eighth, ``bc_relu`` one cycle late in the broadcast, passes every run, because ``SHIFT`` changes only in ``IDLE``: no output of the block shows it, and only the equivalence checks would
+     - Seven faults in ``pim_channel-relu``, each caught, in a faults run before the RTL patch moved the ReLU into the lane and again in each sign-off run of the configuration after it (top run records 13 and 16). The eighth, ``bc_relu`` one cycle late in the broadcast, passes every run, because ``SHIFT`` changes only in ``IDLE``: no output of the block shows it, and only the equivalence checks would
    * - Views of the ECO layouts against flat timing, hand-off of 1.1
-     - The 1.1 set is built and read back, and its views meet release 1.0.1's bar (top run record 13)
+     - ``make handoff`` builds the 1.1 set and ``make handoff-check`` reads it back on the final layouts; its views meet release 1.0.1's bar (partition -7.4 to -1.1 ps, top -5.9 to -0.5 ps, partitions inside the top -10.4 to -3.9 ps) (top run record 16)
    * - Release runs of 1.1
-     - ``pim_bank_pair-relu`` passed its release run from a clean checkout (top run record 14). The top's was not made: a release run allows nothing open, and two of its goals are
+     - ``signoff run --release`` of ``pim_bank_pair-relu`` and ``pim_channel-relu`` passed from a clean checkout, after ``make signoff`` had given SIGNOFF PASS for all four configurations there (top run record 16)

@@ -40,3 +40,5 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 13-relu-eco,pim_channel,views,,,,,,,"release 1.1: flat timing of the ECO layouts PASS (SS setup +41.8 ps, FF hold +6.4 ps); hand-off set built and read back; views within the 1.0.1 bar (-10.4 to -0.5 ps)"
 14-signoff-release-1.1,pim_channel,sign-off,97.5,0,10.5,0,0,2057,"make signoff from a clean clone at 8490a78, 74 min: 1.0 PASS at both levels, pim_bank_pair-relu PASS, pim_channel-relu FAIL on its nets_rerouted goal only, all own checks pass on both sets; partition release run PASS and 1.1 hand-off read back at ee36b3b"
 13-relu-eco,pim_channel,sign-off,97.3,0,10.5,0,0,2057,"top ECO on clear sites with the other wires held and the new legs broken at 120 um, at 55a5753 in a clean clone: every check passes but its goals cells_added 224 (at most 220) and nets_rerouted 117 (at most 116), listed as open"
+15-relu-trees,pim_channel,sign-off,101.1,0,10.5,0,0,2057,"top ECO with new cells drawn to the partitions' pins, working build at 074b7e9: bc_relu trees on the north strip, 220 cells added, 113 nets rerouted, every goal met; the run failed only on the two pending rows of record 13, which 20318a9 removes; prove-mutants-relu PASS on the patched RTL"
+16-signoff-release-1.1-final,pim_channel,sign-off,101.1,0,10.5,0,0,2057,"make signoff from a fresh clone at 20318a9, 62 min: SIGNOFF PASS for all four configurations, every own check passing on both sets; at c5cf89e signoff run --release of pim_bank_pair-relu and pim_channel-relu PASS, make handoff handoff-check (1.1) and RELEASE=1.0.1 PASS"
