@@ -119,6 +119,9 @@ include formal/mutants/mutants.mk
 # Release 1.1, made as an ECO
 include eco/eco.mk
 
+# Release 1.2, made in metal on the 1.1 top
+include eco/ringlost.mk
+
 # Sign-off outputs of each level, where signoff run puts them
 SIGNOFF_DIR ?= $(BUILD)/signoff
 
