@@ -459,8 +459,8 @@ as zero, and writes to them are ignored.
    * - 0x0C
      - ``FEATURES``
      - R
-     - 0x01
-     - *1.1*: bit 0, the requantizer has the ReLU. Read only: writes are ignored and set no error
+     - 0x03
+     - *1.1*: bit 0, the requantizer has the ReLU. *1.2*: bit 1, ``ERR`` has ``RING_LOST``. Read only: writes are ignored and set no error
 
 Unused bits of a register read as zero. A write to ``INSTR_PTR`` also
 clears the packer's byte count. Each write to ``INSTR_BYTE`` shifts one
@@ -496,15 +496,104 @@ replayed. Writes to ``ERR`` and ``CTRL`` are always taken.
 Two writers on one register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A mode-register write and a ring write that reach the core registers in the
-same cycle both take effect if they address different registers. If they
-address the same register, the mode-register write is taken and the ring
-write is dropped; the ring still receives a normal response.
+A mode-register write on the port in cycle ``t`` reaches the core registers
+in cycle ``t+1``. A ring write reaches them in the ``clk`` cycle in which the
+core takes it (see *Register ring*). The two writes meet when they reach the
+registers in the same cycle.
+
+Writes that meet both take effect if they address different registers. If
+they address the same register, the mode-register write is taken and the
+ring write is dropped. The ring still receives a normal response, and
+*1.2* ``ERR.RING_LOST`` reports the loss (see *Lost ring writes*).
 
 One pair of different registers interacts: ``INSTR_PTR`` and
-``INSTR_BYTE`` written in the same cycle. The pointer takes the written
-value and the byte count is cleared. If the byte was the fourth, its
-instruction is still stored in the entry that the old pointer named.
+``INSTR_BYTE`` written in the same cycle, from either port. The pointer
+takes the written value and the byte count is cleared. If the byte was the
+fourth, its instruction is still stored in the entry that the old pointer
+named, and the pointer then takes the written value without the increment.
+A byte that is not the fourth is lost, because the count is cleared. Where
+the ring wrote that byte, *1.2* ``RING_LOST`` reports it. Where the ring
+wrote the pointer, the ring's write is taken and nothing is reported.
+
+Lost ring writes
+~~~~~~~~~~~~~~~~
+
+*1.2*: ``ERR`` bit 7, ``RING_LOST``, tells ring software that a ring write
+which would otherwise have taken effect was lost to a mode-register write in
+the same cycle. The ring's response is normal in every case, so software
+that must know whether its write landed reads ``ERR`` after it. The bit is
+set by the meetings below, whatever data the two writes carry (a
+mode-register write of 0x00 to ``CTRL`` still costs the ring its
+``START``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - Ring write
+     - Mode-register write in the same cycle
+     - Run state
+     - ``RING_LOST``
+   * - ``CTRL`` or ``ERR``
+     - The same register
+     - any
+     - set
+   * - ``PROG_LAST`` to ``INSTR_BYTE``
+     - The same register
+     - ``IDLE``
+     - set
+   * - ``PROG_LAST`` to ``INSTR_BYTE``
+     - The same register
+     - ``ISSUING``, ``DRAINING``
+     - not set
+   * - ``INSTR_BYTE``, first to third byte
+     - ``INSTR_PTR``
+     - ``IDLE``
+     - set
+   * - ``INSTR_BYTE``, first to third byte
+     - ``INSTR_PTR``
+     - ``ISSUING``, ``DRAINING``
+     - not set
+   * - ``INSTR_BYTE``, fourth byte
+     - ``INSTR_PTR``
+     - any
+     - not set
+   * - ``INSTR_PTR``
+     - ``INSTR_BYTE``
+     - any
+     - not set
+   * - ``FEATURES`` or an unlisted address
+     - The same address
+     - any
+     - not set
+   * - Any other register
+     - A different register
+     - any
+     - not set
+
+Outside ``IDLE`` a program write from either port is dropped and
+``PROG_DROP`` reports it (see *Program writes during a run*), so a meeting
+there loses nothing that the ring would otherwise have written. Writes to ``FEATURES`` and to unlisted
+addresses are ignored from both ports, so nothing is lost there either. A
+ring write that is refused, or that a reset abandons, is not a lost write
+and leaves ``RING_LOST`` as it is.
+
+When the core takes the meeting ring write in cycle ``a`` (the
+mode-register write was on the port in cycle ``a-1``), ``RING_LOST`` is set
+at the edge that ends cycle ``a``. A ring read of ``ERR`` that the core
+performs in any later ``clk`` cycle sees it.
+
+``RING_LOST`` behaves as the other ``ERR`` bits. It stays set until a write
+of one to bit 7 clears it, from either port, and a write of zero to bit 7
+leaves it. A meeting in the cycle of a clear wins, so the bit stays set.
+For example, a mode-register write of 0x80 to ``ERR`` that meets a ring
+write to ``ERR`` clears nothing: the ring's write is lost and sets the bit
+in the same cycle. A core reset clears ``RING_LOST``, and a ring reset
+leaves it.
+
+``FEATURES`` reads 0x03 on release 1.2, whose bit 1 announces
+``RING_LOST``, and 0x01 on release 1.1. On 1.1 ``ERR`` bit 7 reads as zero
+and a meeting sets nothing.
 
 Instruction set
 ---------------
@@ -770,6 +859,9 @@ the same cycle as a write of one clears it, the bit stays set.
    * - 6
      - ``WR_BUSY``
      - Global data bus write in the cycle after a full write
+   * - 7
+     - ``RING_LOST``
+     - *1.2*: ring write lost to a mode-register write in the same cycle (see *Lost ring writes*)
 
 Register ring
 -------------
