@@ -98,6 +98,33 @@ reason = "held request fields and read data stay still while the handshake that 
 
 # Planted faults of the fix, each patching the patched copy and caught by the run that
 # covers its hazard
+[[fault]]
+patch = "eco/ringlost/faults/ring_lost_never_set.patch"
+fails = "bench:run/test=errors,relu_regs,ring_lost,seed=1"
+
+[[fault]]
+patch = "eco/ringlost/faults/ring_lost_other_register.patch"
+fails = "bench:run/test=errors,relu_regs,ring_lost,seed=1"
+
+[[fault]]
+patch = "eco/ringlost/faults/ring_lost_in_run.patch"
+fails = "bench:run/test=errors,relu_regs,ring_lost,seed=1"
+
+[[fault]]
+patch = "eco/ringlost/faults/ring_lost_byte_missing.patch"
+fails = "bench:run/test=errors,relu_regs,ring_lost,seed=1"
+
+[[fault]]
+patch = "eco/ringlost/faults/ring_lost_clear_bit.patch"
+fails = "bench:run/test=errors,relu_regs,ring_lost,seed=1"
+
+[[fault]]
+patch = "eco/ringlost/faults/ring_lost_ring_reset.patch"
+fails = "bench:run/test=errors,relu_regs,ring_lost,seed=1"
+
+[[fault]]
+patch = "eco/ringlost/faults/features_ring_lost_missing.patch"
+fails = "bench:run/test=errors,relu_regs,ring_lost,seed=1"
 
 # Bump feed points of the top's M9 mesh (layer, x, y in um), one bump a 40 um
 # pitch over each M9 strap under its pad. This table is generated: the grid step
