@@ -2,10 +2,10 @@
 # same jobs on caught mutants, which must come out different
 MUTANTS_BUILD ?= $(BUILD)/mutants
 MUTANTS_DIR := formal/mutants
-# The RTL that the mutants are drawn on: the released tree, or release 1.1's patched copy
+# The RTL that the mutants are drawn on: the released tree, or release 1.1's or 1.2's patched copy
 MUTANTS_SRC ?= .
 
-.PHONY: prove-mutants prove-mutants-relu prove-drain-count prove-loop-step prove-ring-request prove-ring-held-addr
+.PHONY: prove-mutants prove-mutants-relu prove-mutants-ringlost prove-drain-count prove-loop-step prove-ring-request prove-ring-held-addr
 prove-mutants: prove-drain-count prove-loop-step prove-ring-request prove-ring-held-addr
 
 # Sequencer, compared by the equivalence checker
@@ -52,3 +52,9 @@ prove-ring-held-addr:
 # The same jobs on release 1.1's patched RTL, whose top mutation run leaves the same two survivors
 prove-mutants-relu: eco-src
 	$(MAKE) --no-print-directory prove-mutants MUTANTS_SRC=$(ECO_SRC) MUTANTS_BUILD=$(BUILD)/relu/mutants
+
+# The same jobs on release 1.2's patched RTL, whose top mutation run leaves the same two survivors
+LOST_MUTANTS_BUILD ?= $(BUILD)/ringlost/mutants
+
+prove-mutants-ringlost: lost-src
+	$(MAKE) --no-print-directory prove-mutants MUTANTS_SRC=$(LOST_SRC) MUTANTS_BUILD=$(LOST_MUTANTS_BUILD)
