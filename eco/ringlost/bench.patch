@@ -55,8 +55,8 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 +    // ------------------------------------------------------------------
 +    // release 1.2: ERR.RING_LOST
 +
-+    // The clk cycle that the first clk edge after the time 'when' ends. No ring_clk edge meets a
-+    // clk edge: ring edges fall on odd picoseconds, clk rising edges on even ones.
++    // The clk cycle that the first clk edge after the time 'when' ends. At the 0.938 ns period no
++    // ring_clk edge meets a clk edge: ring edges fall on odd picoseconds, clk rising edges on even ones.
 +    function longint clk_cycle_after(realtime when);
 +      longint when_ps;
 +      longint last_ps;
@@ -90,7 +90,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 +
 +    // A request on ring_in in ring cycle r is judged at the ring_clk edge that ends ring cycle
 +    // r+1. The core takes it a fixed number of clk cycles after the first clk edge that follows,
-+    // through its synchronizer. Four reads at other phases measure that number: the command
++    // through its synchronizer. Four reads at different phases measure that number: the command
 +    // port writes LOOP0_COUNT in every cycle with the cycle's number, and a read in cycle a
 +    // returns the value written on the port in cycle a-2.
 +    task measure_access_delay();
