@@ -432,25 +432,39 @@ include tools/ci.mk
 CI_BUILD := $(BUILD)/ci
 CI_STEPS := $(foreach level,$(LEVELS),ci-bench-$(level)) $(foreach level,$(LEVELS),ci-mutants-$(level)) \
     eco-src $(foreach level,$(LEVELS),ci-bench-$(level)_relu) $(foreach level,$(LEVELS),ci-mutants-$(level)_relu) \
+    lost-src ci-bench-pim_channel_ringlost ci-mutants-pim_channel_ringlost \
     ci-synth-$(PAIR) ci-place-$(PAIR) ci-gate-$(PAIR) ci-equiv-$(PAIR) \
     ci-early-$(PAIR) ci-synth-pim_channel ci-early-pim_channel \
     ci-floorplan-$(PAIR) ci-tests
 
+# Release 1.2's steps read only their own patched copy and write only their own folders, so they
+# run in their order beside the others from the start, on cores that those leave idle. CI fails
+# if either chain fails.
+CI_BESIDE := lost-src ci-bench-pim_channel_ringlost ci-mutants-pim_channel_ringlost
+CI_BESIDE_THREADS ?= 6
+
 ci:
-	@failed=""; summary=""; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	    if [ -n "$$failed" ]; then \
-	        summary="$$summary$$(printf '%-28s %-8s' $$step 'not run')\n"; \
-	        continue; \
-	    fi; \
-	    echo "== $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed=$$step; fi; \
-	    summary="$$summary$$(printf '%-28s %-8s %6d s' $$step $$result $$(($$(date +%s) - start)))\n"; \
-	done; \
-	printf "\nCI steps\n$$summary"; \
-	printf '%-28s %-8s %6d s\n' total "$${failed:+FAIL}" $$(($$(date +%s) - begin)); \
-	test -z "$$failed"
+	@mkdir -p $(CI_BUILD); begin=$$(date +%s); \
+	run_steps() { \
+	    steps_file=$$1; threads=$$2; shift 2; failed=""; : > $$steps_file; \
+	    for step in "$$@"; do \
+	        if [ -n "$$failed" ]; then printf '%-32s %-8s\n' $$step 'not run' >> $$steps_file; continue; fi; \
+	        echo "== $$step"; \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$step THREADS=$$threads; then result=pass; else result=FAIL; failed=$$step; fi; \
+	        printf '%-32s %-8s %6d s\n' $$step $$result $$(($$(date +%s) - start)) >> $$steps_file; \
+	    done; \
+	    test -z "$$failed"; \
+	}; \
+	run_steps $(CI_BUILD)/beside.steps $(CI_BESIDE_THREADS) $(CI_BESIDE) > $(CI_BUILD)/beside.log 2>&1 & beside=$$!; \
+	run_steps $(CI_BUILD)/main.steps $(THREADS) $(filter-out $(CI_BESIDE),$(CI_STEPS)); main_status=$$?; \
+	wait $$beside; beside_status=$$?; \
+	printf "\n== beside the other steps, on $(CI_BESIDE_THREADS) threads\n"; cat $(CI_BUILD)/beside.log; \
+	printf "\nCI steps\n"; cat $(CI_BUILD)/main.steps; \
+	printf "Beside them\n"; cat $(CI_BUILD)/beside.steps; \
+	if [ $$main_status = 0 ] && [ $$beside_status = 0 ]; then verdict=""; else verdict=FAIL; fi; \
+	printf '%-32s %-8s %6d s\n' total "$$verdict" $$(($$(date +%s) - begin)); \
+	test -z "$$verdict"
 
 # Every mode of a level, as its sign-off configuration lists them: mode name, then SDC
 # Each mode's first SDC, the one that synthesis, the layout flow and flat timing read; sign-off
@@ -476,6 +490,9 @@ $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
 
 # Release 1.1's bench and mutants, on the patched copy that eco-src makes
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level)_relu)))
+
+# Release 1.2's, on the copy that lost-src makes; its partition is 1.1's
+$(eval $(call ci_level,pim_channel_ringlost))
 
 ci-place-$(PAIR): $(PAIR_BUILD)/placed.odb $(PAIR_BUILD)/placed.def $(PAIR_BUILD)/placed.v
 
