@@ -512,7 +512,7 @@ takes the written value and the byte count is cleared. If the byte was the
 fourth, its instruction is still stored in the entry that the old pointer
 named, and the pointer then takes the written value without the increment.
 A byte that is not the fourth is lost, because the count is cleared. Where
-the ring wrote that byte, *1.2* ``RING_LOST`` reports it. Where the ring
+the ring wrote that byte in ``IDLE``, *1.2* ``RING_LOST`` reports it. Where the ring
 wrote the pointer, the ring's write is taken and nothing is reported.
 
 Lost ring writes
