@@ -280,16 +280,18 @@ HANDOFF_WORK ?= $(BUILD)/handoff_sdc
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_VIEWS_pim_channel = $(HANDOFF_DIR)/pim_bank_pair/pim_bank_pair_$$role.lib
 HANDOFF_BLOCKS_pim_channel := pim_bank_pair
-# Each level's modes come from signoff/LEVEL$(HANDOFF_CONFIG_SUFFIX).toml
+# Each level's modes come from signoff/LEVEL$(HANDOFF_CONFIG_SUFFIX).toml, or from the configuration
+# that HANDOFF_CONFIG_LEVEL names
 HANDOFF_CONFIG_SUFFIX ?=
+handoff_config = $(or $(HANDOFF_CONFIG_$(1)),$(1)$(HANDOFF_CONFIG_SUFFIX))
 
 # $(call standalone_sdc,LEVEL)
 define standalone_sdc
-	@set -- $(call sdc_modes,$(1)$(HANDOFF_CONFIG_SUFFIX)); \
+	@set -- $(call sdc_modes,$(call handoff_config,$(1))); \
 	while [ $$# -ge 2 ]; do \
 	    mode=$$1; sdc=$$2; shift 2; \
 	    base=$(HANDOFF_WORK)/$(1).$$mode.base.sdc; \
-	    also=$$($(call sdc_also,$(1)$(HANDOFF_CONFIG_SUFFIX)) $$mode); \
+	    also=$$($(call sdc_also,$(call handoff_config,$(1))) $$mode); \
 	    $(PYTHON) flow/lib/standalone_sdc.py base $$sdc $$also --out $$base --clocks $$base.clocks || exit 1; \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        role=$$(echo $$corner | sed 's/SS/slow/;s/TT/typical/;s/FF/fast/'); \
@@ -310,10 +312,11 @@ define standalone_sdc
 	$(PYTHON) flow/lib/handoff.py --out $(HANDOFF_DIR) --append $$generated
 endef
 
-# make handoff and make handoff-check give and read back the set of RELEASE: 1.1, the ECO's
-# layouts (eco/eco.mk), unless RELEASE=1.0.1 names the released layouts of 1.0
-RELEASE ?= 1.1
-HANDOFF_RELEASES := 1.0.1 1.1
+# make handoff and make handoff-check give and read back the set of RELEASE: 1.2, the metal fix
+# on the 1.1 top (eco/ringlost.mk), unless RELEASE=1.1 names the ECO's layouts (eco/eco.mk) or
+# RELEASE=1.0.1 the released layouts of 1.0
+RELEASE ?= 1.2
+HANDOFF_RELEASES := 1.0.1 1.1 1.2
 ifeq ($(filter $(RELEASE),$(HANDOFF_RELEASES)),)
 $(error RELEASE=$(RELEASE) has no hand-off set: give one of $(HANDOFF_RELEASES))
 endif
@@ -378,19 +381,20 @@ view-accuracy: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
     handoff-check-1.0.1 handoff-set-check
 
 # Sign-off of every level
-# Both levels are rebuilt to GDS, partition first, ECOs included, and then
-# release 1.1's ECO on those layouts. Each configuration, 1.0 and 1.1, gets
-# one whole sign-off run at a time, and the project's own checks run
-# on the routed layouts and final netlists whatever the verdicts were. Only
+# Both levels are rebuilt to GDS, partition first, ECOs included, then
+# release 1.1's ECO on those layouts and release 1.2's metal fix on the 1.1
+# top. Each configuration of 1.0, 1.1 and 1.2 gets one whole sign-off run at
+# a time, and the project's own checks run on the routed layouts and final
+# netlists whatever the verdicts were. Only
 # SIGNOFF PASS at every level and a pass of every check sign the design off.
 # While the wiring is tested, SIGNOFF_ONLY narrows the runs to some groups,
 # SIGNOFF_BUILD= leaves the layouts as they stand and SIGNOFF_DIR moves the
 # runs' outputs.
 SIGNOFF_BUILD ?= final-pim_bank_pair signoff-views-pim_bank_pair final-pim_channel \
-    eco-pim_bank_pair eco-signoff-views-pim_bank_pair eco-pim_channel
-SIGNOFF_CONFIGS ?= $(LEVELS) $(foreach level,$(LEVELS),$(level)_relu)
+    eco-pim_bank_pair eco-signoff-views-pim_bank_pair eco-pim_channel lost-pim_channel
+SIGNOFF_CONFIGS ?= $(LEVELS) $(foreach level,$(LEVELS),$(level)_relu) pim_channel_ringlost
 SIGNOFF_ONLY ?=
-SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing eco-checks
+SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing eco-checks lost-checks
 SIGNOFF_CHECK_INPUTS := CHECK_PARTITION_DEF=$(PAIR_BUILD)/eco.def CHECK_TOP_DEF=$(TOP_BUILD)/final.def \
     CHECK_PARTITION_NETLIST=$(PAIR_BUILD)/eco.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v SIGNOFF_DIR=$(SIGNOFF_DIR)
 

@@ -37,7 +37,7 @@ max = 0
 # Counted from the spare-cell assignment before the layout run (top run record 17)
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 94
 
 [[mode]]
 name = "func"

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Picture of the top after an ECO, drawn by the layout viewer from the GDS, with the ECO's
-cells in red and the spare cells in blue, the partitions' own by their places in each copy."""
+cells in red and the spare cells in blue, the partitions' own by their places in each copy.
+For a metal fix, --used names the spare cells that the fix took (red) and --nets the nets that
+it routed again (yellow, from the DEF's wires)."""
 
 import argparse
 import re
@@ -11,6 +13,8 @@ import klayout.lay as lay
 PLACE = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 ECO_COLOUR = 0xff2020
 SPARE_COLOUR = 0x2090ff
+NET_COLOUR = 0xffd000
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 # Layers above M7 (the supply mesh and its vias) and labels would hide the cells
 HIDDEN_LAYERS = {75, 80, 85, 90}
 HIDDEN_DATATYPES = {2, 251}
@@ -27,12 +31,35 @@ def places(path):
     return found
 
 
-def kind(name):
+def kind(name, used=None):
+    if used is not None:
+        if name in used:
+            return ECO_COLOUR
+        return SPARE_COLOUR if name.startswith("spare_") else None
     if name.startswith("relu_eco_") or "relu$" in name:
         return ECO_COLOUR
     if name.startswith("spare_"):
         return SPARE_COLOUR
     return None
+
+
+def net_paths(path, names):
+    """Wire segments (um) of the named nets in a DEF."""
+    text = open(path).read()
+    nets = text[text.index("\nNETS "):text.index("END NETS")]
+    segments = []
+    for block in nets.split(";"):
+        match = re.match(r"\s*-\s+(\S+)", block)
+        if not match or match.group(1).replace("\\", "") not in names:
+            continue
+        for wire in re.split(r"\+\s*ROUTED|\bNEW\b", block)[1:]:
+            points = []
+            for x, y in POINT.findall(wire):
+                last = points[-1] if points else (0.0, 0.0)
+                points.append((last[0] if x == "*" else int(x) / 1000.0, last[1] if y == "*" else int(y) / 1000.0))
+            if len(points) > 1:
+                segments.append(points)
+    return segments
 
 
 def main():
@@ -43,6 +70,8 @@ def main():
     parser.add_argument("--partition", default="pim_bank_pair")
     parser.add_argument("--layers", required=True, help="the kit's layer properties (.lyp)")
     parser.add_argument("--width", type=int, default=1400)
+    parser.add_argument("--used", help="file of the spare cells that a metal fix took")
+    parser.add_argument("--nets", help="file of the nets that a metal fix routed again")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -61,8 +90,10 @@ def main():
     die = layout.top_cell().dbbox()
 
     top = places(arguments.def_path)
-    marks = [(x, y, 1.5, kind(name)) for name, _, x, y, _ in top if kind(name)]
-    inside = [(x, y, kind(name)) for name, _, x, y, _ in places(arguments.partition_def) if kind(name)]
+    used = {line.strip() for line in open(arguments.used)} if arguments.used else None
+    marks = [(x, y, 1.5, kind(name, used)) for name, _, x, y, _ in top if kind(name, used)]
+    inside = [] if used is not None else \
+        [(x, y, kind(name)) for name, _, x, y, _ in places(arguments.partition_def) if kind(name)]
     copies = [(x, y, orientation) for _, master, x, y, orientation in top if master == arguments.partition]
     for x0, y0, orientation in copies:
         if orientation != "N":
@@ -77,6 +108,15 @@ def main():
         marker.frame_color = colour
         marker.line_width = 1
         markers.append(marker)
+    if arguments.nets:
+        names = {line.strip() for line in open(arguments.nets) if line.strip()}
+        for points in net_paths(arguments.def_path, names):
+            marker = lay.Marker(view)
+            marker.set(db.DPath([db.DPoint(x, y) for x, y in points], 0.4))
+            marker.color = NET_COLOUR
+            marker.frame_color = NET_COLOUR
+            marker.line_width = 2
+            markers.append(marker)
     height = round(arguments.width * die.height() / die.width())
     view.resize(arguments.width, height)
     view.zoom_box(die.enlarged(2.0, 2.0))

@@ -202,6 +202,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--changed-nets", help="file for the names of the nets whose pins change")
     parser.add_argument("--timing", help="arrival and required times of the start layout")
+    parser.add_argument("--seed", type=int, default=1, help="of the annealing")
     parser.add_argument("--points", help="write the start nets and pins to time, and stop after the check")
     parser.add_argument("--wire-res", type=float, default=0.046, help="kOhm/um")
     parser.add_argument("--slack-margin", type=float, default=40.0, help="ps that the model keeps in hand")
@@ -292,8 +293,17 @@ def main():
         pins = dict(zip(GATE_PINS[kind], [signal_net(item) for item in inputs]))
         pins["Y"] = signal_net(output)
         patched.instances["lost_check_" + name] = (masters[kind], pins)
-    patched.instances[patch.FLOP] = ("DFFHQNx1_ASAP7_75t_R", {"D": signal_net(patch.FLOP_INPUT), "CLK": "clk",
-                                                             "QN": signal_net(patch.FLOP_OUTPUT)})
+    # The new register as the synthesis' state, its output net the value (Q), or QN where the
+    # map keeps the flops' usual polarity
+    inverted = getattr(patch, "FLOP_INVERTED", False)
+    if inverted:
+        patched.instances[patch.FLOP] = ("DFFHQx4_ASAP7_75t_R", {"D": "lost_check_next", "CLK": "clk",
+                                                                "Q": signal_net(patch.FLOP_OUTPUT)})
+        patched.instances["lost_check_flop_input"] = ("INVx2_ASAP7_75t_R", {"A": signal_net(patch.FLOP_INPUT),
+                                                                            "Y": "lost_check_next"})
+    else:
+        patched.instances[patch.FLOP] = ("DFFHQNx1_ASAP7_75t_R", {"D": signal_net(patch.FLOP_INPUT), "CLK": "clk",
+                                                                 "QN": signal_net(patch.FLOP_OUTPUT)})
     for instance, pin, item in patch.REWIRE:
         patched.instances[instance][1][pin] = signal_net(item)
     patched.connect(cells)
@@ -400,24 +410,36 @@ def main():
     labels = []
     trace = {}
 
+    def branches(positions):
+        """The start net that each gate input takes, its branch length, and the load that each
+        start net gains."""
+        chosen_nets = {}
+        added = defaultdict(float)
+        for name, kind, output, inputs in patch.GATES:
+            for item in inputs:
+                if item in candidates:
+                    net = min(candidates[item], key=lambda net: nearest(positions[name], net_points(net)))
+                    branch = nearest(positions[name], net_points(net))
+                    chosen_nets[(name, item)] = (net, branch)
+                    added[net] += wire(branch)[0] + args.fanout_cap / 3.0
+        return chosen_nets, added
+
     def evaluate(positions, every=False):
         arrivals = {}
         length_total = 0.0
         slacks = []
-        added = defaultdict(float)
         labels.clear()
         trace.clear()
+        chosen_nets, added = branches(positions)
         for name, kind, output, inputs in patch.GATES:
             arrival = {}
             for item in inputs:
-                if item in atom_timing:
-                    source = atom_timing[item]
-                    net = min(candidates[item], key=lambda net: nearest(positions[name], net_points(net)))
-                    branch = nearest(positions[name], net_points(net))
-                    added[net] += wire(branch)[0] + args.fanout_cap / 3.0
+                if item in candidates:
+                    net, branch = chosen_nets[(name, item)]
+                    source = timing["net"].get(net) or atom_timing[item]
                     length_total += branch + 10.0 * max(0.0, branch - args.length_bound)
-                    # the start net's driver also slows with the new branch's load
-                    extra = wire(branch)[1] + args.drive_res * (wire(branch)[0] + args.fanout_cap / 3.0)
+                    # the start net's driver also slows with the load that it gains
+                    extra = wire(branch)[1] + args.drive_res * added[net]
                 elif item == patch.FLOP_OUTPUT:
                     source = flop_output_timing
                     extra = wire(nearest(positions[name], [place(flop)]))[1]
@@ -458,6 +480,7 @@ def main():
         slacks, length = evaluate(positions, every=True)
         return length + 100.0 * sum(max(0.0, args.slack_margin - slack) for slack in slacks)
 
+
     # A first placement from the ends back: each gate on the free spare of its type nearest the
     # middle of what it drives, then annealing by moves and swaps at a falling temperature
     assignment = {}
@@ -479,7 +502,7 @@ def main():
         assignment[name] = best
         positions[name] = place(best)
         used.add(best)
-    rng = np.random.default_rng(1)
+    rng = np.random.default_rng(args.seed)
     cost = total_cost(positions)
     best_cost, best_assignment = cost, dict(assignment)
     steps = int(os.environ.get("ANNEAL_STEPS", "60000"))
@@ -582,6 +605,15 @@ def main():
     neighbour = min(chain, key=lambda instance: abs(place(instance)[0] - place(flop)[0]) + abs(place(instance)[1] - place(flop)[1]))
     neighbour_pins = start.instances[neighbour][1]
 
+    # The flop's scan enable: the nearest net of the enable's tree whose wires stay on the layers
+    # that the fix may change
+    enables = {pins["SE"] for instance, (master, pins) in start.instances.items()
+               if "SE" in pins and instance in places and master.startswith("SDFH") and not instance.startswith("spare_")}
+    enables = [net for net in enables if net_layers.get(net, 99) <= args.top_layer]
+    if not enables:
+        raise SystemExit(f"no scan enable net of the start layout on M{args.top_layer} or below")
+    scan_enable = min(enables, key=lambda net: nearest(place(flop), net_points(net)))
+
     # Nets whose pins change
     changed = set()
     for name, kind, output, inputs in patch.GATES:
@@ -595,14 +627,18 @@ def main():
     for spare in assignment.values():
         ties.update(start.instances[spare][1].values())
     changed |= {net for net in ties if net}
-    changed |= {clock, neighbour_pins["SI"], neighbour_pins["SE"], re.sub(r"[$]_DFF_P_$", "", patch.FLOP)}
+    changed |= {clock, neighbour_pins["SI"], scan_enable, re.sub(r"[$]_DFF_P_$", "", patch.FLOP)}
     changed.discard(None)
+    high = sorted(net for net in changed if net_layers.get(net, 0) > args.top_layer)
+    if high:
+        raise SystemExit(f"nets whose pins change have wires above M{args.top_layer}: {' '.join(high)}")
 
     # Outputs: the assignment as Tcl for the layout run
     with open(args.out, "w") as out:
         out.write(f"# Generated by flow/lib/eco_spare_map.py from {args.map} on {args.start}\n")
         out.write(f"set lost_flop {{{flop}}}\nset lost_flop_net {{{re.sub(r'[$]_DFF_P_$', '', patch.FLOP)}}}\n")
         out.write(f"set lost_clock {{{clock}}}\nset lost_neighbour {{{neighbour}}}\n")
+        out.write(f"set lost_scan_enable {{{scan_enable}}}\n")
         out.write("set lost_gates [list \\\n")
         for name, kind, output, inputs in patch.GATES:
             nets = []

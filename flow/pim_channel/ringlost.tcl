@@ -46,12 +46,11 @@ proc point_times {pin clock property pick} {
     return [tcl::mathfunc::$pick {*}$values]
 }
 
-if {$step eq "timing"} {
-    foreach corner {slow typical fast} {
-        read_spef -corner $corner [file join $start_dir final.spef]
-    }
-    set points [setting POINTS ""]
-    set channel [open [setting TIMING ""] w]
+# Arrival at each start net that the patch reads, by launching clock, the slack of the start's
+# own paths through it (at its sinks of the start layout), and the required time at each pin that
+# the patch takes over, for the points that POINTS lists
+proc write_point_timing {points out} {
+    set channel [open $out w]
     set in [open $points]
     set lines [split [read $in] "\n"]
     close $in
@@ -59,20 +58,29 @@ if {$step eq "timing"} {
         lassign $line kind name
         switch $kind {
             flop {
-                set flop_name $name
+                set ::flop_name $name
             }
             clock_like {
-                set like $name
+                set ::like $name
             }
             net {
-                set pin [lindex [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} $name]] -filter "direction == output"] 0]
+                set net [get_nets [string map {[ \\[ ] \\]} $name]]
+                set pin [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
                 foreach clock {clk ring_clk} {
                     set worst [point_times $pin $clock arrival max]
                     if {$worst ne ""} {
                         puts $channel "net $name $clock $worst"
                     }
                 }
-                set slacks [lmap path [find_timing_paths -through $pin -path_delay max -corner slow] {get_property $path slack}]
+                set slacks {}
+                foreach sink [get_pins -of_objects $net -filter "direction == input"] {
+                    if {![string match spare_* [get_full_name $sink]]} {
+                        set slack [get_property $sink slack_max]
+                        if {$slack ne "" && $slack < 1e20} {
+                            lappend slacks $slack
+                        }
+                    }
+                }
                 if {[llength $slacks]} {
                     puts $channel "slack $name [tcl::mathfunc::min {*}$slacks]"
                 }
@@ -88,6 +96,15 @@ if {$step eq "timing"} {
             }
         }
     }
+    return $channel
+}
+
+if {$step eq "timing"} {
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner [file join $start_dir final.spef]
+    }
+    set channel [write_point_timing [setting POINTS ""] [setting TIMING ""]]
+    set like $::like
     # The register is clocked as the ERR flops are: their clock arrival, less the uncertainty and
     # a scan flop's setup; held ring fields are bounded by one period without clock latency
     set arrivals [lmap pin [get_pins -quiet "[string map {[ \\[} $like]*/CLK"] {get_property $pin arrival_max_rise}]
@@ -134,10 +151,11 @@ foreach endpoint $lost_endpoints {
     eco_connect $inst $pin [lost_net $net]
 }
 
-# The register: clock of the ERR flops, and a place in their chain ahead of a neighbour
+# The register: clock of the ERR flops, a scan enable net of the tree that stays below M6, and a
+# place in the ERR flops' chain ahead of a neighbour
 set neighbour [eco_inst $lost_neighbour]
 eco_connect $flop CLK [$block findNet $lost_clock]
-eco_connect $flop SE [[$neighbour findITerm SE] getNet]
+eco_connect $flop SE [eco_net $lost_scan_enable]
 eco_connect $flop SI [[$neighbour findITerm SI] getNet]
 eco_connect $flop QN $flop_output
 eco_connect $neighbour SI $flop_output
@@ -203,7 +221,9 @@ proc new_path_slack {} {
 
 # The estimate: wire estimates at the cells' places for the nets whose pins change, and the start's
 # extraction, less those nets, for the rest
-if {$step eq "estimate"} {
+# Wire estimates at the cells' places for the nets whose pins change, and the start's extraction,
+# less those nets, for the rest
+proc estimate_wires {} {
     estimate_parasitics -placement
     set start_spef [setting START_SPEF ""]
     if {$start_spef ne ""} {
@@ -211,16 +231,190 @@ if {$step eq "estimate"} {
             read_spef -corner $corner $start_spef
         }
     }
+}
+
+# Worst setup at SS of the new paths and of the whole top, and worst hold at FF
+proc fix_slack {} {
+    lassign [new_path_slack] setup hold
+    set all_setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -corner slow] {get_property $path slack}]]
+    set all_hold [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay min -corner fast] {get_property $path slack}]]
+    return [list [expr {min($setup, $all_setup)}] [expr {min($hold, $all_hold)}]]
+}
+
+# A spare cell takes over another one's connections, or two exchange theirs
+proc move_gate {from to} {
+    set pins {}
+    foreach iterm [$from getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] $net
+        }
+    }
+    set other {}
+    foreach iterm [$to getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend other [[$iterm getMTerm] getName] $net
+        }
+    }
+    foreach {pin net} $pins {
+        [$from findITerm $pin] disconnect
+    }
+    foreach {pin net} $other {
+        [$to findITerm $pin] disconnect
+    }
+    foreach {pin net} $pins {
+        [$to findITerm $pin] connect $net
+    }
+    foreach {pin net} $other {
+        [$from findITerm $pin] connect $net
+    }
+}
+
+# The assignment improved in the timer: the spare gates on the worst new path try the nearest
+# spare cells of their type, free or taken by another gate of the patch, and the move that
+# raises the worst slack most is kept, until the target is met or no move helps
+if {$step eq "improve"} {
+    estimate_wires
+    lassign [fix_slack] slack hold
+    puts "Improve: start at setup [format %.1f $slack] ps, hold [format %.1f $hold] ps"
+    set target [setting IMPROVE_TARGET 15.0]
+    set spare_of [dict create]
+    foreach gate $lost_gates {
+        dict set spare_of [lindex $gate 1] [lindex $gate 0]
+    }
+    set assigned [dict create]
+    foreach gate $lost_gates {
+        dict set assigned [lindex $gate 0] 1
+    }
+    for {set round 0} {$round < [setting IMPROVE_ROUNDS 20] && $slack < $target} {incr round} {
+        set paths {}
+        foreach one [concat [find_timing_paths -path_delay max -corner slow -to $into -group_path_count 3] \
+                [find_timing_paths -path_delay max -corner slow]] {
+            lappend paths $one
+        }
+        foreach pin $through {
+            foreach one [find_timing_paths -path_delay max -corner slow -through $pin] {
+                lappend paths $one
+            }
+        }
+        set path [lindex $paths 0]
+        foreach one $paths {
+            if {[get_property $one slack] < [get_property $path slack]} {
+                set path $one
+            }
+        }
+        # The patch's gates on the path, and those that load a net of it
+        set on_path {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set names [list [get_full_name [get_cells -of_objects $pin]]]
+            foreach net [get_nets -quiet -of_objects $pin] {
+                foreach other [get_pins -quiet -of_objects $net] {
+                    lappend names [get_full_name [get_cells -of_objects $other]]
+                }
+            }
+            foreach inst_name $names {
+                if {[dict exists $assigned $inst_name] && $inst_name ni $on_path} {
+                    lappend on_path $inst_name
+                }
+            }
+        }
+        puts "Improve: worst path [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]], [format %.1f [get_property $path slack]] ps, through [join $on_path {, }]"
+        set best {}
+        set best_slack $slack
+        foreach name $on_path {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            lassign [$inst getLocation] x y
+            set near {}
+            foreach spare [$block getInsts] {
+                if {[[$spare getMaster] getName] ne $master || ![string match spare_* [$spare getName]] || $spare eq $inst} {
+                    continue
+                }
+                lassign [$spare getLocation] sx sy
+                lappend near [list [expr {abs($sx - $x) + abs($sy - $y)}] $spare]
+            }
+            foreach item [lrange [lsort -integer -index 0 $near] 0 [expr {[setting IMPROVE_NEAR 6] - 1}]] {
+                set spare [lindex $item 1]
+                move_gate $inst $spare
+                estimate_wires
+                lassign [fix_slack] trial trial_hold
+                move_gate $spare $inst
+                if {[setting IMPROVE_VERBOSE 0]} {
+                    puts "Improve: try $name on [$spare getName]: [format %.1f $trial] ps"
+                }
+                if {$trial > $best_slack + 0.5 && $trial_hold >= 0} {
+                    set best [list $inst $spare]
+                    set best_slack $trial
+                }
+            }
+        }
+        if {$best eq {}} {
+            break
+        }
+        lassign $best inst spare
+        move_gate $inst $spare
+        foreach one [list $inst $spare] {
+            dict unset assigned [$one getName]
+        }
+        puts "Improve: [$inst getName] to [$spare getName], setup [format %.1f $best_slack] ps"
+        set slack $best_slack
+        foreach one [list $inst $spare] {
+            set y [$one findITerm Y]
+            if {[$y getNet] ne "NULL"} {
+                dict set assigned [$one getName] 1
+            }
+        }
+    }
+    estimate_wires
+    lassign [fix_slack] slack hold
+    puts "Improve: end at setup [format %.1f $slack] ps, hold [format %.1f $hold] ps"
+
+    # The assignment as it stands, in the form that the layout run reads
+    set in [open $assignment]
+    set text [read $in]
+    close $in
+    # Nets counted as changed: the same, but the tie nets of the groups whose spares are now used
+    set used_groups [dict create]
+    regexp {spare_(\d+)_} $lost_flop -> group
+    dict set used_groups $group 1
+    dict for {name flag} $assigned {
+        regexp {spare_(\d+)_} $name -> group
+        dict set used_groups $group 1
+    }
+    set counted [lsearch -all -inline -not -glob $lost_nets_changed_names spare_*_tie_net]
+    foreach group [dict keys $used_groups] {
+        lappend counted spare_${group}_tie_net
+    }
+    set counted [lsort -unique $counted]
+    set out [open [setting IMPROVED ""] w]
+    foreach line [split $text "\n"] {
+        if {[string match "set lost_nets_changed *" $line]} {
+            set line "set lost_nets_changed [llength $counted]"
+        } elseif {[string match "set lost_nets_changed_names *" $line]} {
+            set line "set lost_nets_changed_names [list $counted]"
+        }
+        if {[regexp {^    \[list \{(\S+)\} \{(\S+)\} (.*)\] \\$} $line -> old output rest]} {
+            set net [$block findNet $output]
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [[$iterm getInst] getName]
+                }
+            }
+            set line "    \[list {$driver} {$output} $rest\] \\"
+        }
+        puts $out $line
+    }
+    close $out
+    exit
+}
+
+if {$step eq "estimate"} {
+    estimate_wires
     report_new_paths [file join $build_dir reports estimate.rpt]
     lassign [new_path_slack] setup hold
-    # Setup slack at each spare gate's output, which the next assignment weighs its wires by
-    set channel [open [file join $build_dir reports estimate_slacks.txt] w]
-    foreach gate $lost_gates {
-        set name [lindex $gate 0]
-        set slack [get_property [get_pins $name/Y] slack_max]
-        puts $channel "$name $slack"
-    }
-    close $channel
     puts "Estimate of the new paths: setup [format %.1f $setup] ps at the slow corner, hold [format %.1f $hold] ps at the fast corner"
     # The paths of the 1.1 layout that the new loads slow
     set all_setup [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max -corner slow] {get_property $path slack}]]

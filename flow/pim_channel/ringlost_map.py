@@ -44,16 +44,18 @@ ATOMS = {
     "idle": "~reg('u_sequencer.state[0]') & ~reg('u_sequencer.state[1]')",
     "idle_n": "reg('u_sequencer.state[0]') | reg('u_sequencer.state[1]')",
     "fourth_byte": "reg('u_instr_buffer.byte_count[0]') & reg('u_instr_buffer.byte_count[1]')",
-    "core_reset": "~reg('core_rst_n')",
+    "core_running": "reg('core_rst_n')",
     "loop0_count1_n": "~reg('u_register_file.loop_count[1]')",
     "loop1_count7_n": "~reg('u_register_file.loop_count[15]')",
 }
 
-# The register: a spare scan flop, named by its place in the patched synthesis. Its QN carries
-# the inverted value, as the 1.1 flops' do.
+# The register: a spare scan flop, named by its place in the patched synthesis. Its output net
+# takes the register's name and carries its value, so the flop, which has only QN, stores the
+# value inverted and takes the inverted next state.
 FLOP = "u_register_file.ring_lost$_DFF_P_"
-FLOP_OUTPUT = "lost_q_n"
-FLOP_INPUT = "lost_next"
+FLOP_OUTPUT = "lost_q"
+FLOP_INPUT = "lost_next_n"
+FLOP_INVERTED = True
 
 # Pins of the 1.1 layout that the patch takes over: the read mux term of LOOP1_COUNT bit 7 gains
 # ERR bit 7, and that of LOOP0_COUNT bit 1 gains FEATURES bit 1, in the OA332 group that the
@@ -110,10 +112,10 @@ GATES = [
     # the bit holds until a write of one clears it
     ("data7", "INV", "mrw_data7", ["mrw_data7_n"]),
     ("clear_n", "AOI22", "clear_n", ["mrw_hit1", "mrw_data7", "ring_err_write", "ring_data7"]),
-    ("lost_q", "INV", "lost_q", ["lost_q_n"]),
     ("rest_n", "AOI22", "rest_n", ["lost_q", "clear_n", "byte_lost", "byte_lost"]),
     # a meeting wins over a clear, a core reset over both
-    ("next", "AOI22", "lost_next", ["core_reset", "core_reset", "meeting_n", "rest_n"]),
+    ("lost_any", "NAND2", "lost_any", ["meeting_n", "rest_n"]),
+    ("next_n", "NAND2", "lost_next_n", ["core_running", "lost_any"]),
     # ring read of ERR bit 7, beside LOOP1_COUNT bit 7 (address 7), in one gate on the decode's path
     ("count7", "INV", "loop1_count7", ["loop1_count7_n"]),
     ("addr1", "INV", "ring_addr1", ["ring_addr1_n"]),
