@@ -243,7 +243,7 @@ lost-masks: $(LOST_TOP)/final.gds $(ECO_TOP)/final.gds flow/lib/layer_diff.py
 # The README's picture of the 1.2 top, with the spare cells that the fix took in red, the other
 # spare cells in blue and the nets that it routed again in yellow
 lost-readme-picture: $(LOST_TOP)/final.gds $(LOST_TOP)/final.def $(LOST_MAP)/assignment.tcl flow/lib/eco_picture.py
-	sed -n 's/^    \[list {\([^}]*\)}.*/\1/p; s/^set lost_flop {\(.*\)}/\1/p' $(LOST_MAP)/assignment.tcl > $(LOST_TOP)/reports/used_spares.txt
+	sed -n 's/^    \[list {\([^}]*\)} {lost_eco_.*/\1/p; s/^set lost_flop {\(.*\)}/\1/p' $(LOST_MAP)/assignment.tcl > $(LOST_TOP)/reports/used_spares.txt
 	$(PYTHON) flow/lib/eco_picture.py --gds $(LOST_TOP)/final.gds --def $(LOST_TOP)/final.def \
 	    --partition-def $(ECO_PAIR)/eco.def --layers $(KIT_DIR)/KLayout/asap7.lyp \
 	    --used $(LOST_TOP)/reports/used_spares.txt --nets $(LOST_MAP)/changed_nets.txt \

@@ -91,7 +91,9 @@ def main():
 
     top = places(arguments.def_path)
     used = {line.strip() for line in open(arguments.used)} if arguments.used else None
-    marks = [(x, y, 1.5, kind(name, used)) for name, _, x, y, _ in top if kind(name, used)]
+    # A metal fix's cells are drawn larger, over its wires
+    marks = [(x, y, 3.0 if used is not None and kind(name, used) == ECO_COLOUR else 1.5, kind(name, used))
+             for name, _, x, y, _ in top if kind(name, used)]
     inside = [] if used is not None else \
         [(x, y, kind(name)) for name, _, x, y, _ in places(arguments.partition_def) if kind(name)]
     copies = [(x, y, orientation) for _, master, x, y, orientation in top if master == arguments.partition]
@@ -100,7 +102,17 @@ def main():
             raise ValueError(f"a partition copy stands {orientation}; only N is drawn")
         marks += [(x0 + x, y0 + y, 0.8, colour) for x, y, colour in inside]
 
+    # Nets first, so that the cells are drawn over them
     markers = []
+    if arguments.nets:
+        names = {line.strip() for line in open(arguments.nets) if line.strip()}
+        for points in net_paths(arguments.def_path, names):
+            marker = lay.Marker(view)
+            marker.set(db.DPath([db.DPoint(x, y) for x, y in points], 0.1))
+            marker.color = NET_COLOUR
+            marker.frame_color = NET_COLOUR
+            marker.line_width = 1
+            markers.append(marker)
     for x, y, size, colour in marks:
         marker = lay.Marker(view)
         marker.set(db.DBox(x - size, y - size, x + size, y + size))
@@ -108,20 +120,11 @@ def main():
         marker.frame_color = colour
         marker.line_width = 1
         markers.append(marker)
-    if arguments.nets:
-        names = {line.strip() for line in open(arguments.nets) if line.strip()}
-        for points in net_paths(arguments.def_path, names):
-            marker = lay.Marker(view)
-            marker.set(db.DPath([db.DPoint(x, y) for x, y in points], 0.4))
-            marker.color = NET_COLOUR
-            marker.frame_color = NET_COLOUR
-            marker.line_width = 2
-            markers.append(marker)
     height = round(arguments.width * die.height() / die.width())
     view.resize(arguments.width, height)
     view.zoom_box(die.enlarged(2.0, 2.0))
     view.save_image(arguments.out, arguments.width, height)
-    print(f"picture: {arguments.out}, {len(markers)} cells marked in {len(copies)} partition copies and the top")
+    print(f"picture: {arguments.out}, {len(marks)} cells marked in {len(copies)} partition copies and the top")
 
 
 if __name__ == "__main__":

@@ -51,9 +51,14 @@ def main():
         raise SystemExit(f"top cells differ: {tops[0].name} and {tops[1].name}")
 
     lines = [f"# {args.before} against {args.after}, top cell {tops[0].name}"]
+    # Vias that the streamer writes as cells count with their layers; every other placement is a
+    # cell or block of the layout
     before_places, after_places = placements(tops[0]), placements(tops[1])
-    moved = sum(abs(before_places.get(key, 0) - after_places.get(key, 0)) for key in set(before_places) | set(after_places))
-    lines.append(f"placements {sum(before_places.values())} and {sum(after_places.values())}, {moved} differ")
+    for label, keep in (("cell", lambda name: not name.startswith("VIA")), ("via", lambda name: name.startswith("VIA"))):
+        keys = [key for key in set(before_places) | set(after_places) if keep(key[0])]
+        moved = sum(abs(before_places.get(key, 0) - after_places.get(key, 0)) for key in keys)
+        lines.append(f"{label} placements {sum(before_places.get(key, 0) for key in keys)} and "
+                     f"{sum(after_places.get(key, 0) for key in keys)}, {moved} differ")
 
     keys = set()
     for layout in layouts:
@@ -75,7 +80,7 @@ def main():
             changed.append(name or f"{layer}/{datatype}")
     lines.append("changed: " + (", ".join(changed) if changed else "none"))
     open(args.report, "w").write("\n".join(lines) + "\n")
-    print("\n".join(line for line in lines if "changed" in line or line.startswith("placements")))
+    print("\n".join(line for line in lines if "changed" in line or "placements" in line))
 
 
 if __name__ == "__main__":
