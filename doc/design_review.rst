@@ -182,3 +182,49 @@ the ECO's checks:
      - ``make handoff`` builds the 1.1 set and ``make handoff-check`` reads it back on the final layouts; its views meet release 1.0.1's bar (partition -7.4 to -1.1 ps, top -5.9 to -0.5 ps, partitions inside the top -10.4 to -3.9 ps) (top run record 16)
    * - Release runs of 1.1
      - ``signoff run --release`` of ``pim_bank_pair-relu`` and ``pim_channel-relu`` passed from a clean checkout, after ``make signoff`` had given SIGNOFF PASS for all four configurations there (top run record 16)
+
+Release 1.2
+-----------
+
+The plan for release 1.2 was read against the requirements and the 1.1
+layout, and its cases worked through before the fix was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - The ring has sent two bytes of an instruction, and its third ``INSTR_BYTE`` write meets a mode-register ``INSTR_PTR`` write. The pointer write clears the byte count, the ring's byte is lost and its fourth byte starts a new word, with every response normal. The first plan left the pair out of ``RING_LOST``
+     - high
+     - A ring ``INSTR_BYTE`` write that is not the fourth byte, meeting a mode-register ``INSTR_PTR`` write in ``IDLE``, sets ``RING_LOST``. The opposite pair does not, because the ring's pointer write is taken
+     - ``ring_lost`` in the run ``errors,relu_regs,ring_lost`` (the ring's byte first to fourth against the pointer write, and the opposite pair, each run as a program); the fault ``ring_lost_byte_missing``; equivalence of the fix's netlist with the patched synthesis and RTL in ``pim_channel-ringlost``
+   * - MR-2
+     - The set term is an OR over twelve registers with the next state and two read-mux terms, and each top group has one AOI22x1, two each of NAND2x1, NOR2x1 and INVx2, and one BUFx4, spread along the spine, the north strip and the south margin. Mapping onto types alone can pick cells hundreds of microns apart that x1 gates cannot drive in the period
+     - high
+     - The mapping takes cells from the real inventory with their places, bounds every new wire at 102 um (what a NAND2x1 drives within the 320 ps slew limit at SS), and a script assigns each gate and times the new paths before any layout run. The 48 gates fit the eight groups within 85 um of the register file, with an estimate of +11.7 ps setup and +10.6 ps hold
+     - The assignment and its estimate in top run record 17, then the whole sign-off run of ``pim_channel-ringlost``
+   * - MR-3
+     - With ``layers`` listing every layer that the fix left untouched, a router that carries a patch net on M6 or moves neighbour wires on M7 simply drops those layers from the list, so the check can never fail and the number of masks has no bound
+     - high
+     - ``layers`` holds V5 to V8 and M6 to M9, chosen before the run. The changed nets are routed on M2 to M5 with every other net held as special wiring, and the script refuses any start net with wires above M5 that would gain a pin. The first run still failed the check, on a scan enable net with wires on M6 and M7, which the assignment had not screened; it now is
+     - The ``[frozen]`` check of ``pim_channel-ringlost``, and the layer-by-layer comparison of the 1.1 and 1.2 layouts (V1 to V4 and M2 to M5 changed, top run record 17)
+   * - MR-4
+     - Renaming ``spare_G_ff8`` to the RTL register's name counts a cell removed and one added under ``[frozen]``, against goals of zero. Keeping it leaves an on-chain flop that matches the off-chain pattern ``spare_*_ff*``
+     - medium
+     - The instance keeps its name, its output net takes the register's name and carries the register's value (the flop stores it inverted), and the 18 unused spare flops are listed by name. The chain that gains the flop gains an inversion. A first run failed ``rtl`` while the net carried the inverted value
+     - The scan check's chain table of the 1.2 netlist (chain 9, 1,048 flops, inverted, 18 spare flops listed by name), and the equivalence, ``rtl`` and ``[frozen]`` checks of ``pim_channel-ringlost``
+   * - MR-5
+     - The plan said that the block behaves bit for bit as 1.1 without a meeting of the writers, but a ring read of ``FEATURES`` gives 0x03, which the 1.1 bench's ``errors`` and ``relu_regs`` runs and the ``features_missing`` fault flag. It also set the bit on a meeting of program-register writes during a run, where ``PROG_DROP`` already reports them
+     - medium
+     - ``FEATURES`` and ``ERR`` bit 7 are the only differences from 1.1, and a meeting on a program register outside ``IDLE`` does not set ``RING_LOST``. Two 1.1 checks of ``ERR`` itself meet the same rule: ``errors`` loses a ring write of ``ERR`` to mode-register writes and now expects 0x84, ``relu_regs`` writes ``SHIFT`` from both ports in ``IDLE`` and now expects bit 7 set, and the bench's clear writes 0xFF (``eco/ringlost/README.rst``)
+     - ``ring_lost`` (meetings on a program register in ``IDLE`` and during a run, on ``CTRL`` and ``ERR`` in every run state), the faults ``ring_lost_in_run`` and ``features_ring_lost_missing``
+   * - MR-6
+     - The partition's setup fell from +90.4 ps in 1.0.1 to +47.5 ps in 1.1, on a path from ``u_control.shift[1]`` through the shifter and saturation that ends in the ReLU's AOI21x1 and AND2x2
+     - low
+     - None in the released layouts. The AOI21, the AND2 and the rising endpoint took 76.7 of the 94.9 ps, the sign net's new pins and wire 14.4 ps, the ``relu`` net none. A mask from the accumulator's sign, in parallel with the shifter, takes the AOI21 off the path (estimated +74 ps), for a later rebuild. The 1.2 mapping learned from it: late inputs enter near the end, and start nets on critical paths are tapped once
+     - Partition run record 09

@@ -264,6 +264,10 @@ check on the 1.0 and 1.1 netlists:
      - 67, not inverted
      -
 
+Release 1.2 changes only top chain 9, which gains the spare flop that holds
+``RING_LOST`` (``spare_9_ff8``, just ahead of ``u_register_file.err[3]``):
+1,048 flops, inverted. Every other chain is as in 1.1.
+
 Power
 -----
 
@@ -329,5 +333,32 @@ included. The cells of group G are named ``spare_G_gate0`` to
 Seen from the die, the 1.1 hand-off differs from release 1.0.1's only by the
 partition's pin ``bc_relu``, the chain lengths and inversions above and the
 spare cells. The views are written again from the ECO layouts, so their
-figures move with the change. ``make eco-handoff`` builds the 1.1 set and
-``make eco-handoff-check`` reads it back (top run records 13 and 14).
+figures move with the change. ``make handoff RELEASE=1.1`` builds the 1.1 set
+and ``make handoff-check RELEASE=1.1`` reads it back (top run records 13 and
+14).
+
+Release 1.2
+-----------
+
+Release 1.2 is a fix in the metal layers of the 1.1 top (*Design plan*,
+section *Release 1.2: a lost ring write reported*). The partitions are 1.1's,
+unchanged, and the block's outline, ports, pins, pin order, clocks, resets
+and base layers are those of 1.1: the same cells in the same places, fill
+included. For the die:
+
+- ``ERR`` bit 7 is ``RING_LOST``, a ring write lost to a mode-register write
+  in the same cycle, and ``FEATURES`` reads 0x03 (*Interface specification*,
+  *Lost ring writes*). Ring software that clears ``ERR`` with 0x7F leaves
+  ``RING_LOST`` set; 0xFF clears every bit.
+- Top chain 9 holds 1,048 flops and inverts (1.1: 1,047, not inverted).
+- Eight masks are cut again: V1, M2, V2, M3, V3, M4, V4 and M5. M1, the base
+  layers and V5 to M9 are unchanged (top run record 17).
+- The fix uses 49 of the top's 190 spare cells, in the eight groups nearest
+  the register file (groups 6 to 12 and 18): 15 NAND2x1, 11 NOR2x1, 15 INVx2,
+  7 AOI22x1 and one SDFHx1. Left for a later fix: 23 NAND2x1, 27 NOR2x1, 23
+  INVx2, 12 AOI22x1, 19 BUFx4 and 18 SDFHx1, among them groups 0 to 5 and 13
+  to 17 whole. The partitions' 37 groups each are all unused.
+
+The timing views of the top are written again from the 1.2 layout, with the
+1.1 partition's views. ``make handoff`` builds the 1.2 set and ``make
+handoff-check`` reads it back.

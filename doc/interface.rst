@@ -12,11 +12,13 @@ on the bank write-back ports or on the global data bus.
 This page is what verification works from. Every cycle number here is a
 rising edge of ``clk`` unless it names ``ring_clk``.
 
-It describes release 1.1. Release 1.1 adds the ReLU of the requantizer
+It describes release 1.2. Release 1.1 adds the ReLU of the requantizer
 (``SHIFT.RELU``), the read-only register ``FEATURES`` and the partition input
 ``bc_relu``; everything marked *1.1* is absent from releases 1.0 and 1.0.1,
 which behave as this page says with ``RELU`` clear, read ``SHIFT`` bit 7 and
-address 0x0C as zero, and have no ``bc_relu``.
+address 0x0C as zero, and have no ``bc_relu``. Release 1.2 adds
+``ERR.RING_LOST`` and ``FEATURES`` bit 1; everything marked *1.2* is absent
+from release 1.1, which reads ``ERR`` bit 7 as zero and ``FEATURES`` as 0x01.
 
 Cycle numbering
 ---------------
@@ -248,10 +250,14 @@ Chain lengths: each partition chain holds 938 flops, top chains 0 to 7 hold
 3,752, chain 8 1,044, chain 9 1,045 and chain 10 67. In release 1.1
 partition chain 2 holds 939 (the ``bc_relu`` input register) and inverts,
 top chains 2 and 6 hold 3,756, chain 8 1,045 and inverts, and chain 9 1,047.
-The reset synchronizers and the first stage of each ring crossing
-synchronizer are on no chain. Neither are release 1.1's spare flops,
-``spare_*_ff*`` (37 in each partition and 19 at the top), whose inputs are
-tied until a later fix uses them (integration notes, *Scan*).
+In release 1.2 chain 9 holds 1,048 and inverts: the spare flop
+``spare_9_ff8`` holds ``RING_LOST`` and stands just ahead of
+``u_register_file.err[3]``. The reset synchronizers and the first stage of
+each ring crossing synchronizer are on no chain. Neither are release 1.1's
+spare flops, 37 in each partition (``spare_*_ff*``) and at the top those that
+no fix has used, whose inputs are tied (integration notes, *Scan*). In
+release 1.1 the top has 19. In release 1.2 it has 18: ``spare_0_ff8`` to
+``spare_8_ff8`` and ``spare_10_ff8`` to ``spare_18_ff8``.
 
 ``pim_bank_pair``
 ~~~~~~~~~~~~~~~~~

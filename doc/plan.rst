@@ -603,3 +603,147 @@ partition pin; breaking the legs at 120 um to mend it took four buffers more
 than the goal allows. Counted at the partitions' pins, the trees run along
 the north strip, and the same repair needs the six buffers that the goal
 allows (top run record 15).
+
+Release 1.2: a lost ring write reported
+---------------------------------------
+
+Release 1.2 reports a ring write that the rule for two writers on one
+register drops, in the sticky bit ``ERR.RING_LOST`` (bit 7), and
+``FEATURES`` bit 1 announces it (*Interface specification*, *Lost ring
+writes*). Apart from those two bits the block behaves as 1.1. The fix is
+made on the released 1.1 top in the metal layers alone, with the spare
+cells that 1.1 placed, as it would be once the base layers are on silicon.
+The partitions stay as in 1.1, and so do the top's ports, pins and outline.
+
+As for 1.1, ``rtl/``, ``tb/`` and 1.1's patches stay as they are. The RTL
+and bench changes are patches in ``eco/ringlost/``, which ``make lost-src``
+applies after 1.1's to a copy in ``build/ringlost/src``. The patched top is
+synthesized with the same script, and that netlist is the reference.
+
+Patch and mapping
+~~~~~~~~~~~~~~~~~
+
+The patch finder of 1.1 (``flow/lib/eco_patch.py``), run on the 1.1 and the
+patched syntheses, finds three changed endpoints among 7,905: the new
+register ``u_register_file.ring_lost`` and the ring read mux's inputs of
+``u_ring_target.read_data[1]`` and ``[7]``. Its patch rebuilds both read
+bits with 19 complex gates (OA332, AND5, OR4 and the like) and removes nine,
+which no metal fix can do. The patch is therefore mapped by hand onto the
+spare groups' gate types, NAND2x1, NOR2x1, INVx2 and AOI22x1, on nets that
+the 1.1 layout already has (``flow/pim_channel/ringlost_map.py``):
+
+- A meeting is found by comparing the two addresses. Bits 1 and 0 are
+  compared through the command port's two-bit decodes and the held ring
+  address, bits 3 and 2 bit by bit, and the write valids, the register map's
+  range and the run state qualify the result. The held ring fields reach the
+  core under the one-period bound of the crossing, and the register map's
+  decodes of the ring address use up to 580 ps of it, so the held address
+  register's own bits are used instead.
+- A ring byte that is not the fourth, lost to a pointer write, comes from
+  the ``INSTR_BYTE`` decode, the pointer write's decode and the packer's
+  byte count.
+- The new bit holds unless a write of one clears it, and a core reset clears
+  it. Its next state takes the clear from both ports' ``ERR`` decodes and
+  data bit 7.
+- The ring read of ``ERR`` bit 7 and ``FEATURES`` bit 1 go into the read
+  mux's OA332 groups of ``LOOP1_COUNT`` bit 7 and ``LOOP0_COUNT`` bit 1,
+  which the read enable already gates, by rewiring their two inputs. They
+  stay off the mux's slowest input.
+
+Each start net is named in the map by its function, not its name, and
+``flow/lib/eco_spare_map.py`` finds it by random simulation among the 1.1
+layout's nets, in either polarity, with the address registers biased to the
+register map so that the decodes are exercised. Only nets whose wires stay
+on M5 or below are taken, because a net that gains a pin is routed again.
+Where an address bit feeds the register map's decodes, it is tapped once and
+inverted by a spare inverter, so that the decodes see little new load. The
+script then checks the patched 1.1 netlist against the patched synthesis at
+every register input (2,168, on 8,192 uniform and 8,192 biased patterns)
+before anything else runs. The layout has no net of the command port's
+address bit 1 below M6, which is why bits 1 and 0 are compared through
+decodes.
+
+The mapped patch is 48 gates and one flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Used
+     - In the top's 19 groups
+     - Left
+   * - NAND2x1
+     - 15
+     - 38
+     - 23
+   * - NOR2x1
+     - 11
+     - 38
+     - 27
+   * - INVx2
+     - 15
+     - 38
+     - 23
+   * - AOI22x1
+     - 7
+     - 19
+     - 12
+   * - BUFx4
+     - 0
+     - 19
+     - 19
+   * - SDFHx1
+     - 1
+     - 19
+     - 18
+
+Assignment and timing estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate is assigned to a spare cell of its type before any layout run.
+The register file's cells lie near (382, 62) um, and the eight spare groups
+within 85 um of it (six on the spine, two on the north strip) carry all 48
+gates. No new wire may be longer than what the weakest spare gate (NAND2x1)
+drives within the slow corner's 320 ps slew limit: 102 um, at 0.185 fF/um
+and 3 fF of pins.
+
+The assignment is annealed against a linear delay model: arrival times at
+the start nets and required times at the pins that the patch takes over,
+read from the 1.1 layout's extraction, the spare gates' Liberty delays at
+their loads, and the load that each start net gains. Four seeds are
+annealed, and each assignment within the wire bound is timed in the
+place-and-route tool's timer, with wire estimates at the assigned places for
+the 94 nets whose pins change and the 1.1 extraction for the rest. The best
+is then improved in the timer: the gates on the worst path, and those that
+load one of its nets, try the nearest spare cells of their type, and the
+move that raises the worst slack most is kept. The result must meet setup
+at SS and hold at FF on the new paths and over the whole top, or ``make``
+stops there, since the patch would then not fit the spares.
+
+Layout
+~~~~~~
+
+``flow/pim_channel/ringlost.tcl`` reads the 1.1 DEF, wires the spare cells
+as the assignment says, and routes only the nets whose pins change, on M2 to
+M5, with every other net's wires held as special wiring. No cell is added,
+removed, resized or moved, and the fill stays. The spare flop that becomes
+``RING_LOST`` (``spare_9_ff8``) keeps its name. Its output net takes the
+register's name and carries its value, so the flop, which has only QN,
+stores the value inverted. It is clocked from ``clknet_leaf_86_clk``, the
+leaf of three of the ``ERR`` flops, and goes into their chain ahead of
+``u_register_file.err[3]``, so that chain grows by one flop and one
+inversion. Its scan enable comes from a net of the enable's tree that stays
+below M6.
+
+Verifying the fix
+~~~~~~~~~~~~~~~~~
+
+The configuration ``pim_channel-ringlost`` includes the top's locked
+limits, reads the 1.1 partitions, and names the 1.1 top layout as its
+``[frozen]`` start, keeping base layers, pins, pin order and outline, with
+V5 to V8 and M6 to M9 listed as frozen layers. Its goals hold cells added,
+removed, resized and moved at zero, and nets rerouted at the 94 that the
+assignment counts. Its equivalence checks compare the fix's netlist with the
+patched synthesis and with the patched RTL. The project's own checks run on
+the 1.2 layouts (``make lost-checks``), and ``make lost-masks`` compares the
+1.1 and 1.2 layouts layer by layer for the masks that changed.
