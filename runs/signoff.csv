@@ -53,3 +53,17 @@ pim_channel-relu,setup_slack_ns,0.101138
 pim_channel-relu,synth_cells,4991
 pim_channel-relu,timed_endpoints,20018
 pim_channel-relu,wire_length_um,442998
+pim_channel-ringlost,bench_columns_per_cycle,1
+pim_channel-ringlost,cell_area_um2,2056.7
+pim_channel-ringlost,core_area_um2,104641
+pim_channel-ringlost,die_area_um2,106590
+pim_channel-ringlost,excepted_endpoints,776
+pim_channel-ringlost,exceptions,14
+pim_channel-ringlost,hold_slack_ns,0.010287
+pim_channel-ringlost,max_delays_ns,0.938
+pim_channel-ringlost,period_ns,0.938
+pim_channel-ringlost,power_mw,262.089
+pim_channel-ringlost,setup_slack_ns,0.025308
+pim_channel-ringlost,synth_cells,5049
+pim_channel-ringlost,timed_endpoints,20022
+pim_channel-ringlost,wire_length_um,445191
