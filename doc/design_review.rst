@@ -228,3 +228,22 @@ layout, and its cases worked through before the fix was made.
      - low
      - None in the released layouts. The AOI21, the AND2 and the rising endpoint took 76.7 of the 94.9 ps, the sign net's new pins and wire 14.4 ps, the ``relu`` net none. A mask from the accumulator's sign, in parallel with the shifter, takes the AOI21 off the path (estimated +74 ps), for a later rebuild. The 1.2 mapping learned from it: late inputs enter near the end, and start nets on critical paths are tapped once
      - Partition run record 09
+
+Each of the fix's checks has been run in full:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - State
+   * - ``pim_channel-ringlost``
+     - SIGNOFF PASS in the ``make signoff`` run on a fresh clone of ``0c51dec``, with the patched bench, coverage, mutants and the seven planted faults, equivalence with the patched synthesis and the patched RTL, the frozen base layers, pins, pin order, outline and V5 to M9, and every goal met: 0 cells added, removed, resized or moved, 94 nets rerouted (at most 94); setup +25.3 ps, hold +10.3 ps. Its release run passed in the same clone (top run record 18). Earlier runs failed ``rtl`` and ``[frozen]`` as MR-3 and MR-4 say (top run record 17)
+   * - Scan check and shift simulation on the 1.2 netlist
+     - Passed: chain 9 at 1,048 flops and inverted, the 18 unused spare flops listed by name (``make lost-checks``)
+   * - Floorplan check, four-state simulation and flat timing on the 1.2 layouts
+     - Passed; flat timing setup +19.4 ps at SS and hold +4.8 ps at FF in ``func`` (``make lost-checks``)
+   * - Views of the 1.2 top against flat timing, hand-off of 1.2
+     - ``make handoff`` builds the 1.2 set and ``make handoff-check`` reads it back; the views meet release 1.0.1's bar (top -5.9 to -0.5 ps, the partitions inside the top -10.4 to -3.9 ps)
+   * - Masks
+     - ``make lost-masks``: V1 to V4 and M2 to M5 changed, every other layer and every cell placement the same (top run record 17)
