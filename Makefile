@@ -101,6 +101,24 @@ ICG_MODEL := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 sim:
 	$(call simulate,pim_channel_tb,$(call design_files,pim_channel) models/fakeram7_128x64.sv $(ICG_MODEL) $(call bench_files,pim_channel),+test=$(TEST),$(SEED),$(BUILD)/sim)
 
+# Every run of release 1.2's bench at each clk period and seed, in Verilator and in the
+# simulator; a case passes only in both. BENCH_SWEEP_ARGS narrows it, for example
+# BENCH_SWEEP_ARGS="--periods 0.833 --seeds 1 --runs ring_xfer_reset".
+BENCH_SWEEP_DIR ?= $(BUILD)/bench_sweep
+BENCH_SWEEP_ARGS ?=
+bench-sweep: lost-src
+	$(PYTHON) checks/bench_sweep.py --src $(LOST_SRC) --work $(BENCH_SWEEP_DIR) -j $(THREADS) $(BENCH_SWEEP_ARGS)
+
+# CI's sample: both ends of the period range, and 0.833 ns, at which twelve clk cycles come
+# within 4 ps of one ring cycle, so the phase between the clocks hardly drifts in a run
+CI_SWEEP_PERIODS := 0.75 0.833 1.0
+CI_SWEEP_SEEDS := 1 2
+ci-bench-sweep: lost-src
+	$(PYTHON) checks/bench_sweep.py --src $(LOST_SRC) --work $(CI_BUILD)/bench_sweep -j $(THREADS) \
+	    --periods $(CI_SWEEP_PERIODS) --seeds $(CI_SWEEP_SEEDS)
+
+.PHONY: bench-sweep
+
 # Layout stages
 # Each level's block.mk adds its stage results as prerequisites of these
 # targets, partition first, so that the top finds the partition's views.
@@ -436,7 +454,7 @@ include tools/ci.mk
 CI_BUILD := $(BUILD)/ci
 CI_STEPS := $(foreach level,$(LEVELS),ci-bench-$(level)) $(foreach level,$(LEVELS),ci-mutants-$(level)) \
     eco-src $(foreach level,$(LEVELS),ci-bench-$(level)_relu) $(foreach level,$(LEVELS),ci-mutants-$(level)_relu) \
-    lost-src ci-bench-pim_channel_ringlost ci-mutants-pim_channel_ringlost \
+    lost-src ci-bench-pim_channel_ringlost ci-bench-sweep ci-mutants-pim_channel_ringlost \
     ci-synth-$(PAIR) ci-place-$(PAIR) ci-gate-$(PAIR) ci-equiv-$(PAIR) \
     ci-early-$(PAIR) ci-synth-pim_channel ci-early-pim_channel \
     ci-floorplan-$(PAIR) ci-tests
@@ -444,7 +462,7 @@ CI_STEPS := $(foreach level,$(LEVELS),ci-bench-$(level)) $(foreach level,$(LEVEL
 # Release 1.2's steps read only their own patched copy and write only their own folders, so they
 # run in their order beside the others from the start, on cores that those leave idle. CI fails
 # if either chain fails.
-CI_BESIDE := lost-src ci-bench-pim_channel_ringlost ci-mutants-pim_channel_ringlost
+CI_BESIDE := lost-src ci-bench-pim_channel_ringlost ci-bench-sweep ci-mutants-pim_channel_ringlost
 CI_BESIDE_THREADS ?= 6
 
 ci:
