@@ -188,8 +188,9 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released inside
 the block through synchronizers, so the die may drive them from any clock.
-``rst_n`` must stay low for at least 48 ``clk`` cycles and ``ring_rst_n``
-for at least 4 ``ring_clk`` cycles; both may be asserted together or alone.
+``rst_n`` must stay low for at least 48 ``clk`` cycles and at least 40 ns,
+whichever is longer (48 cycles at 0.938 ns), and ``ring_rst_n`` for at least
+4 ``ring_clk`` cycles; both may be asserted together or alone.
 The block accepts its first command four cycles after the first ``clk``
 edge that samples ``rst_n`` high (*Interface specification*, section *Core
 reset*).

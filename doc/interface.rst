@@ -70,10 +70,18 @@ Let cycle 0 be the cycle that ends with the first ``clk`` edge at which
 bus are ignored up to and including cycle 3. A request on the port in cycle
 4 is the first that is accepted.
 
-``rst_n`` must stay low for at least 48 ``clk`` cycles (45 ns). This covers
-four ``ring_clk`` periods, which the ring stop needs to see the core reset
-and to clear its own half of a transfer (see *Register ring*), and the four
-register stages of the core's reset path.
+``rst_n`` must stay low for at least 40 ns and for at least 48 ``clk``
+cycles, whichever is longer. The 40 ns are four ``ring_clk`` periods, which
+the ring stop needs to see the core reset and to clear its own half of a
+transfer (see *Register ring*). It drops its request to the core at the
+first ``ring_clk`` edge after ``rst_n`` falls and cancels the transfer at
+the second, and the acknowledge that the reset clears takes two more edges
+through its synchronizer. The core's request synchronizer is held in reset
+all that time, so it never sees a request that the stop has given up. The
+48 cycles cover the four register stages of the core's reset path with
+room to spare and keep the minimum of the 1,066 MHz grade. At its 0.938 ns
+clock the minimum is 48 cycles (45 ns). Below 0.834 ns the 40 ns bind: 49
+cycles at 0.833 ns and 54 at 0.75 ns.
 
 A core reset alone returns every core register to the value listed in
 *Register map*, clears every pipeline, accumulator, holding row and port

@@ -183,11 +183,13 @@ synchronizer in its own domain. The core reset then passes one register at
 the top and one register in each partition, and the top's own logic takes
 one more register at the top, so every core register leaves reset on the
 same edge. Logic behind the pipeline uses synchronous reset, because no
-ASAP7 scan flop has an asynchronous one. The minimum reset lengths (48
-``clk`` cycles for ``rst_n``, 4 ``ring_clk`` cycles for ``ring_rst_n``)
-come from the four core reset stages and from the ring stop, which must see
-a core reset through its own synchronizer and clear its half of a transfer
-before the core leaves reset.
+ASAP7 scan flop has an asynchronous one. The minimum reset lengths (for
+``rst_n`` 48 ``clk`` cycles and 40 ns, whichever is longer, and 4
+``ring_clk`` cycles for ``ring_rst_n``) come from the four core reset stages
+and from the ring stop, which must see a core reset through its own
+synchronizer and clear its half of a transfer before the core leaves reset.
+The ring stop counts in ``ring_clk`` periods, so its part of the core reset
+is a time (four periods) and not a number of ``clk`` cycles.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
