@@ -24,7 +24,8 @@ follow one another in one simulation. The first test of such a run starts
 from power-up as it always did, and its stimulus is the same as in its own
 run, cycle for cycle (we compared the ``+verbose=3`` logs of ``readout`` and
 ``errors`` with those of the combined runs up to the end of the first test).
-A later test starts with a core reset of 48 cycles. Both new tests also run
+A later test starts with a core reset of the minimum length (48 cycles at
+0.938 ns). Both new tests also run
 alone (``+test=relu_data``).
 
 .. list-table::

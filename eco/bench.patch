@@ -1,7 +1,7 @@
 diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 --- a/tb/pim_channel_tb.sv
 +++ b/tb/pim_channel_tb.sv
-@@ -1146,7 +1146,7 @@
+@@ -1191,7 +1191,7 @@
        // unused addresses and bits
        ring_write(7'h0c, 8'h55, status);
        mrw(7'h0d, 8'h66);
@@ -10,7 +10,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
        expect_reg(7'h0d, 0, "unused address");
        expect_reg(7'h7f, 0, "unused address");
        ring_write(REG_PROG_LAST, 8'hff, status);
-@@ -1917,6 +1917,386 @@
+@@ -1971,6 +1971,386 @@
        idle(200);
      endtask
  
@@ -22,7 +22,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 +      if (model.cyc == 0) begin
 +        start_up();
 +      end else begin
-+        core_reset(48);
++        core_reset(core_reset_min());
 +        idle(4);
 +        while (!model.core_ok_for_ring())
 +          tick();
@@ -356,7 +356,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 +      expect_err(0, "abort and ring reset");
 +
 +      // a core reset clears RELU and SHIFT
-+      core_reset(48);
++      core_reset(core_reset_min());
 +      idle(4);
 +      while (!model.core_ok_for_ring())
 +        tick();
@@ -368,14 +368,14 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 +      expect_rows(rows[0], column, "negative results after a core reset");
 +
 +      // FEATURES read while DRAINING: the run stays ISSUING until an abort, which is swept
-+      // two cycles at a time across the ring read, so that the core's access falls in the
-+      // eight cycles of DRAINING in some of them
++      // two cycles at a time across the first 45 ns of the ring read, so that the core's
++      // access falls in the eight cycles of DRAINING in some of them
 +      words.delete();
 +      for (int i = 0; i < 8; i++)
 +        words.push_back(instr(OP_MAC, 40));
 +      load_program(words);
 +      configure(7, 8'h85);
-+      for (int offset = 0; offset <= 48; offset += 2) begin
++      for (int offset = 0; offset <= cycles_for(45 * FS_PER_NS); offset += 2) begin
 +        start_run();
 +        request_ring = model.rcyc + 1;
 +        id = ring_push(local_request(0, REG_FEATURES, 0), request_ring);
@@ -397,7 +397,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
  
      function new(virtual pim_channel_tb_bus bus_handle);
        bus = bus_handle;
-@@ -1924,11 +2304,25 @@
+@@ -1978,11 +2358,25 @@
        drv = '0;
      endfunction
  
@@ -425,7 +425,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
        case (name)
          "workload": test_workload();
          "latency": test_latency();
-@@ -1942,6 +2336,8 @@
+@@ -1996,6 +2390,8 @@
          "ring_xfer_reset": test_ring_xfer_reset();
          "dr_cases": test_dr_cases();
          "random": test_random();

@@ -1,5 +1,5 @@
 // Self-checking testbench of pim_channel against pim_model
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 interface pim_channel_tb_bus;
   // clocks and resets
@@ -57,7 +57,8 @@ module pim_channel_tb;
 
   pim_channel_tb_bus ports ();
   real period_ns = 0.938;
-  real ring_offset_ns = 3.001;
+  longint ring_start_fs = 3001251;
+  bit clocks_on = 1'b0;
   string run_name = "workload";
   int seed = 1;
   longint watchdog_ns = 200000;
@@ -111,7 +112,15 @@ module pim_channel_tb;
 
     virtual pim_channel_tb_bus bus;
     pim_model model;
-    realtime last_ring_rise = 0.0;
+
+    // clock edges in femtoseconds; the generators count the edges
+    localparam longint FS_PER_NS = 1000000;
+    localparam longint RING_HALF_FS = 5 * FS_PER_NS;
+    longint clk_period_fs = 938000;
+    longint clk_start_fs = 1000;
+    longint ring_start_fs = 3001251;
+    longint clk_edges = 0;
+    longint last_ring_rise_fs = 0;
     core_in_t drv;
     string test_name = "workload";
     int bench_errors = 0;
@@ -169,6 +178,40 @@ module pim_channel_tb;
     endfunction
 
     // ------------------------------------------------------------------
+    // time base
+
+    // clk edge e (odd e rises) at the nearest even femtosecond to its exact time, and ring_clk
+    // edge e on an odd femtosecond, so that no ring edge meets a clk edge at any period
+    function longint clk_edge_fs(longint e);
+      return 2 * ((2 * clk_start_fs + e * clk_period_fs + 2) / 4);
+    endfunction
+
+    function longint ring_edge_fs(longint e);
+      return ring_start_fs + e * RING_HALF_FS;
+    endfunction
+
+    // the time of the last clk edge, at which the bench's own thread runs
+    function longint now_fs();
+      return clk_edge_fs(clk_edges);
+    endfunction
+
+    // clk cycles that cover a time
+    function int cycles_for(longint time_fs);
+      return int'((time_fs + clk_period_fs - 1) / clk_period_fs);
+    endfunction
+
+    function int ring_cycles(int count);
+      return cycles_for(count * 2 * RING_HALF_FS);
+    endfunction
+
+    // rst_n low for 48 cycles and for 40 ns, whichever is longer
+    function int core_reset_min();
+      int cycles;
+      cycles = cycles_for(40 * FS_PER_NS);
+      return cycles > 48 ? cycles : 48;
+    endfunction
+
+    // ------------------------------------------------------------------
     // core domain driving
 
     task clear_requests();
@@ -195,7 +238,7 @@ module pim_channel_tb;
       if (core_reset_pending && !core_reset_active) begin
         core_reset_pending = 0;
         core_reset_active = 1;
-        core_reset_left = 48;
+        core_reset_left = core_reset_min();
         drv.rst_n = 0;
       end else if (core_reset_active) begin
         core_reset_left--;
@@ -513,7 +556,9 @@ module pim_channel_tb;
       drv.rst_n = 0;
       clear_requests();
       @(negedge bus.clk);
-      idle(56);
+      idle(core_reset_min() + 8);
+      while (model.rcyc < 5)
+        tick();
       ring_reset_left = 1;
       drv.rst_n = 1;
       idle(4);
@@ -1189,7 +1234,7 @@ module pim_channel_tb;
     endtask
 
     task wait_first_half_of_ring_cycle();
-      while (!($realtime - last_ring_rise > 0.2 && $realtime - last_ring_rise < 3.5))
+      while (!(now_fs() - last_ring_rise_fs > FS_PER_NS / 5 && now_fs() - last_ring_rise_fs < 7 * FS_PER_NS / 2))
         tick();
     endtask
 
@@ -1219,7 +1264,7 @@ module pim_channel_tb;
       void'(ring_push(local_request(0, REG_SHIFT, 0)));
       idle(20);
       drv.rst_n = 0;
-      for (int i = 0; i < 60; i++) begin
+      for (int i = 0; i < core_reset_min() + 12; i++) begin
         drv.step = 1;
         write_full(i % 8, 20, random_256());
       end
@@ -1262,14 +1307,14 @@ module pim_channel_tb;
       write_full(2, 40, random_256());
       if (bus.gdb_rd_valid !== 1'b0 || bus.bank_wb_data !== '0)
         bench_fail("outputs not zero in cycle X+3");
-      idle(45);
+      idle(core_reset_min() - 3);
       drv.rst_n = 1;
       tick();
       idle(4);
       check_rows_by_wb('{40});
 
       // cycle 3 after the reset is ignored: strobe, register write, readout, operand write
-      core_reset(48);
+      core_reset(core_reset_min());
       idle(2);
       drv.step = 1;
       drv.rd_valid = 1;
@@ -1281,7 +1326,7 @@ module pim_channel_tb;
       expect_err(0, "requests in cycle 3 ignored");
       expect_reg(REG_SHIFT, 0, "register write in cycle 3 ignored");
       // cycle 4 is taken
-      core_reset(48);
+      core_reset(core_reset_min());
       idle(3);
       drv.step = 1;
       drv.rd_valid = 1;
@@ -1295,7 +1340,7 @@ module pim_channel_tb;
       expect_err(7'h24, "requests in cycle 4 taken");
       expect_reg(REG_SHIFT, 8'h07, "register write in cycle 4 taken");
       clear_err();
-      core_reset(48);
+      core_reset(core_reset_min());
       idle(3);
       write_full(1, 31, random_256());
       idle(3);
@@ -1310,7 +1355,7 @@ module pim_channel_tb;
       // in ring cycle 1 taken (also right after a refused request)
       for (int variant = 0; variant < 3; variant++) begin
         drv.rst_n = 0;
-        idle(50);
+        idle(core_reset_min() + 2);
         id = ring_push(local_request(1, REG_SHIFT, 8'h06));
         ring_wait(id);
         if (model.status_of(id) != RING_REFUSED)
@@ -1320,7 +1365,7 @@ module pim_channel_tb;
           longint before_release;
           before_release = model.rcyc;
           early = ring_push(local_request(0, REG_SHIFT, 0), before_release);
-          while (!(model.rcyc == before_release + 1 && $realtime - last_ring_rise > 0.2))
+          while (!(model.rcyc == before_release + 1 && now_fs() - last_ring_rise_fs > FS_PER_NS / 5))
             tick();
         end
         // rst_n rises at this tick, in the first half of ring cycle 0
@@ -1353,7 +1398,9 @@ module pim_channel_tb;
       drv.rst_n = 0;
       tick();
       ring_reset_request = 5;
-      idle(130);
+      while (ring_reset_request > 0 || model.ring_in_reset || model.rcyc < model.ring_rel_rcyc + 2)
+        tick();
+      idle(ring_cycles(4));
       id = ring_push(local_request(1, REG_SHIFT, 8'h06));
       ring_wait(id);
       if (model.status_of(id) != RING_REFUSED)
@@ -1390,7 +1437,7 @@ module pim_channel_tb;
       // forwarding: hops counted down, responses unchanged; a busy stop refuses
       for (int i = 0; i < 20; i++)
         void'(ring_push(passing_frame(), model.rcyc + 2 * i));
-      idle(450);
+      idle(ring_cycles(42));
       id = ring_push(local_request(0, REG_ERR, 0));
       id2 = ring_push(local_request(0, REG_CTRL, 0), 0, 1);
       ring_wait(id);
@@ -1710,23 +1757,30 @@ module pim_channel_tb;
 
     // A core reset in each clk cycle of a ring transfer, in three sweeps: reads, writes, and
     // both in turn with a passing frame in ring cycle r+8, where the response leaves when no
-    // reset comes. Before the stop has passed the request to the core (about 16 cycles) every
-    // fourth cycle is enough, and so is every third or fourth once the acknowledge has been
-    // seen (about 40). A sweep ends once the response leaves before the reset.
+    // reset comes. Before the stop has passed the request to the core (15 ns) every fourth
+    // cycle is enough, and so is every third or fourth once the acknowledge has been seen
+    // (37.5 ns, so the fine steps go on to 45 ns). A sweep ends once the response leaves
+    // before the reset.
     task test_ring_xfer_reset();
       int id;
       int next_id;
       int refused;
       int whole;
       int over;
+      int passed_on;
+      int acknowledged;
+      int last_offset;
       bit [7:0] data;
       start_up();
       refused = 0;
       whole = 0;
+      passed_on = cycles_for(15 * FS_PER_NS);
+      acknowledged = cycles_for(45 * FS_PER_NS);
+      last_offset = ring_cycles(13);
       for (int pass = 0; pass < 3; pass++) begin
         over = 0;
-        for (int offset = 0; over < 3 && offset < 140;
-             offset += offset < 16 ? 4 : pass == 2 ? 3 : offset < 40 || pass == 0 ? 1 : 4) begin
+        for (int offset = 0; over < 3 && offset < last_offset;
+             offset += offset < passed_on ? 4 : pass == 2 ? 3 : offset < acknowledged || pass == 0 ? 1 : 4) begin
           longint request_cycle;
           longint request_ring;
           bit write;
@@ -1744,7 +1798,7 @@ module pim_channel_tb;
           tick_until(request_cycle + offset);
           if (model.status_of(id) != RING_PENDING)
             over++;
-          core_reset(48);
+          core_reset(core_reset_min());
           ring_wait(id);
           if (model.verbose > 0)
             $display("offset %0d pass %0d: %s in ring cycle %0d, request in %0d at clk %0d", offset, pass,
@@ -1971,25 +2025,41 @@ module pim_channel_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.938;
     void'($urandom(seed));
-    // ring edges on odd picoseconds: they never meet a clk negedge, where rst_n moves
-    ring_offset_ns = (2.0 * $urandom_range(2000, 100) + 1.0) / 1000.0;
+    ring_start_fs = (2 * longint'($urandom_range(2000, 100)) + 1) * 1000 + 251;
     bench = new(ports);
+    bench.clk_period_fs = longint'(period_ns * 1.0e6);
+    bench.ring_start_fs = ring_start_fs;
+    clocks_on = 1'b1;
     if ($value$plusargs("verbose=%d", bench.model.verbose))
       $display("model verbosity %0d", bench.model.verbose);
   end
 
+  // each edge at the time that its number gives, so that no rounding accumulates
   initial begin
-    #0.001;
-    forever #(period_ns / 2.0) ports.clk = ~ports.clk;
+    longint at_fs;
+    wait (clocks_on);
+    at_fs = 0;
+    for (longint e = 1; ; e++) begin
+      #(real'(bench.clk_edge_fs(e) - at_fs) * 1.0e-6);
+      at_fs = bench.clk_edge_fs(e);
+      bench.clk_edges = e;
+      ports.clk = 1'(e % 2);
+    end
   end
 
   initial begin
-    #(ring_offset_ns);
-    forever #5.0 ports.ring_clk = ~ports.ring_clk;
+    longint at_fs;
+    wait (clocks_on);
+    at_fs = 0;
+    for (longint e = 1; ; e++) begin
+      #(real'(bench.ring_edge_fs(e) - at_fs) * 1.0e-6);
+      at_fs = bench.ring_edge_fs(e);
+      ports.ring_clk = 1'(e % 2);
+    end
   end
 
   always @(posedge ports.ring_clk) begin
-    bench.last_ring_rise = $realtime;
+    bench.last_ring_rise_fs = bench.ring_edge_fs(2 * bench.model.rcyc + 1);
     bench.model.ring_edge();
   end
 

@@ -36,9 +36,10 @@ ring cycle ``r`` is judged at the ``ring_clk`` edge that ends ring cycle
 ``r+1`` (interface specification, *Register ring*). From there the core's
 synchronizer takes a fixed number of ``clk`` cycles in a zero-delay
 simulation, counted from the cycle that ends with the first ``clk`` edge
-after that ring edge. Ring edges fall on odd picoseconds and ``clk`` rising
-edges on even ones, so the two never coincide and that first edge is always
-defined. The bench knows the time of every edge of both clocks, so it can
+after that ring edge. Ring edges fall on odd femtoseconds and ``clk`` edges
+on even ones at every period, so the two never coincide and that first edge
+is always defined (testbench notes, *Clocks at any period*). The bench
+computes the time of every edge of both clocks from its number, so it can
 name that cycle in advance for any ring cycle.
 
 The test first measures the delay from the ports. It sends four ring reads
@@ -82,8 +83,8 @@ Runs
 ~~~~
 
 The sign-off command allows twelve runs, so ``ring_lost`` joins ``errors``
-and ``relu_regs`` in one run, as 1.1 did. It starts with a core reset of 48
-cycles and also runs alone (``+test=ring_lost``).
+and ``relu_regs`` in one run, as 1.1 did. It starts with a core reset of the
+minimum length and also runs alone (``+test=ring_lost``).
 
 .. list-table::
    :header-rows: 1

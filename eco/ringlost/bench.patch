@@ -1,26 +1,23 @@
 diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 --- a/tb/pim_channel_tb.sv
 +++ b/tb/pim_channel_tb.sv
-@@ -112,6 +112,10 @@
-     virtual pim_channel_tb_bus bus;
-     pim_model model;
-     realtime last_ring_rise = 0.0;
-+    realtime last_clk_rise = 0.0;
-+    longint clk_rises = 0;
-+    longint cycle_offset = 0;
-+    real clk_period_ns = 0.938;
+@@ -124,6 +124,7 @@
      core_in_t drv;
      string test_name = "workload";
      int bench_errors = 0;
-@@ -236,6 +240,7 @@
++    longint cycle_offset = 0;
+ 
+     // planned bank read columns, by cycle
+     bit [2047:0] planned_column[longint];
+@@ -279,6 +280,7 @@
        model.step(drv);
        clear_requests();
        @(negedge bus.clk);
-+      cycle_offset = model.cyc - clk_rises;
++      cycle_offset = model.cyc - (clk_edges + 1) / 2;
        model.check_core(bus.bank_wb_data, bus.gdb_rd_valid, bus.gdb_rd_data);
        if (model.verbose > 2)
          $display("cycle %0d: rd request %b step %b mrw %b wr %b, gdb_rd_valid %b expected %b, state %s",
-@@ -448,7 +453,7 @@
+@@ -491,7 +493,7 @@
      endtask
  
      task clear_err();
@@ -29,7 +26,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
      endtask
  
      task ring_thread();
-@@ -1130,7 +1135,7 @@
+@@ -1175,7 +1177,7 @@
        idle(2);
        if (model.status_of(id) != RING_DONE)
          bench_fail("ring write beside a mode-register write not answered normally");
@@ -38,7 +35,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
        // two writers on different registers: both taken
        id = ring_push(local_request(1, REG_LOOP1_COUNT, 8'h9a));
        while (model.status_of(id) == RING_PENDING) begin
-@@ -2221,7 +2226,8 @@
+@@ -2275,7 +2277,8 @@
          if (model.status_of(id) != RING_DONE)
            bench_fail("ring write of SHIFT beside a mode-register write not answered normally");
          expect_reg(REG_SHIFT, port_value, "SHIFT written from both ports");
@@ -48,39 +45,37 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
          words = '{instr(OP_MUL, 40, 1), instr(OP_NOP), instr(OP_NOP), instr(OP_NOP), instr(OP_NOP), instr(OP_NOP),
                    instr(OP_WB)};
          load_program(words);
-@@ -2298,6 +2304,383 @@
+@@ -2352,6 +2355,381 @@
        expect_err(0, "RELU and FEATURES registers");
      endtask
  
 +    // ------------------------------------------------------------------
 +    // release 1.2: ERR.RING_LOST
 +
-+    // The clk cycle that the first clk edge after the time 'when' ends. At the 0.938 ns period no
-+    // ring_clk edge meets a clk edge: ring edges fall on odd picoseconds, clk rising edges on even ones.
-+    function longint clk_cycle_after(realtime when);
-+      longint when_ps;
-+      longint last_ps;
-+      longint period_ps;
-+      when_ps = longint'(when * 1000.0);
-+      last_ps = longint'(last_clk_rise * 1000.0);
-+      period_ps = longint'(clk_period_ns * 1000.0);
-+      return clk_rises - 1 + (when_ps - last_ps + period_ps - 1) / period_ps + cycle_offset;
++    // The first clk rising edge after a time, counted from 0
++    function longint clk_rise_after(longint time_fs);
++      longint rise;
++      rise = (time_fs - clk_start_fs) / clk_period_fs;
++      if (rise < 0)
++        rise = 0;
++      while (clk_edge_fs(2 * rise + 1) <= time_fs)
++        rise++;
++      while (rise > 0 && clk_edge_fs(2 * rise - 1) > time_fs)
++        rise--;
++      return rise;
 +    endfunction
 +
-+    // The same for the ring_clk edge that ends a later ring cycle
++    // The clk cycle that ends with the first clk rising edge after the ring_clk edge that ends
++    // a ring cycle
 +    function longint clk_cycle_after_ring(longint ring_cycle);
-+      return clk_cycle_after(last_ring_rise + 10.0 * real'(ring_cycle - model.rcyc + 1));
++      return clk_rise_after(ring_edge_fs(2 * ring_cycle + 1)) + cycle_offset;
 +    endfunction
 +
 +    // picoseconds from that ring_clk edge to the clk edge
-+    function int ring_phase_ps(longint ring_cycle);
-+      longint edge_ps;
-+      longint last_ps;
-+      longint period_ps;
-+      edge_ps = longint'((last_ring_rise + 10.0 * real'(ring_cycle - model.rcyc + 1)) * 1000.0);
-+      last_ps = longint'(last_clk_rise * 1000.0);
-+      period_ps = longint'(clk_period_ns * 1000.0);
-+      return int'(period_ps - 1 - (edge_ps - last_ps - 1) % period_ps);
++    function real ring_phase_ps(longint ring_cycle);
++      longint ring_fs;
++      ring_fs = ring_edge_fs(2 * ring_cycle + 1);
++      return real'(clk_edge_fs(2 * clk_rise_after(ring_fs) + 1) - ring_fs) / 1000.0;
 +    endfunction
 +
 +    task ring_stop_free();
@@ -100,7 +95,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 +        longint ring_cycle;
 +        longint take;
 +        longint access;
-+        int phase;
++        real phase;
 +        int id;
 +        bit [7:0] data;
 +        idle($urandom_range(60, 1));
@@ -126,7 +121,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 +          bench_fail($sformatf("access measurement: request judged before cycle %0d, planned %0d",
 +                               model.ring_take_clk[id], take));
 +        delays.push_back(int'(access - take));
-+        $display("ring_lost: read in ring cycle %0d, first clk edge %0d ps after its ring edge ends cycle %0d, access in cycle %0d",
++        $display("ring_lost: read in ring cycle %0d, first clk edge %.3f ps after its ring edge ends cycle %0d, access in cycle %0d",
 +                 ring_cycle, phase, take, access);
 +      end
 +      foreach (delays[i])
@@ -420,7 +415,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
 +      while (ring_reset_request > 0 || model.ring_in_reset || model.rcyc < model.ring_rel_rcyc + 2)
 +        tick();
 +      expect_reg(REG_ERR, 8'h80, "RING_LOST after a ring reset");
-+      core_reset(48);
++      core_reset(core_reset_min());
 +      idle(4);
 +      while (!model.core_ok_for_ring())
 +        tick();
@@ -432,7 +427,7 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
      function new(virtual pim_channel_tb_bus bus_handle);
        bus = bus_handle;
        model = new();
-@@ -2338,6 +2721,7 @@
+@@ -2392,6 +2770,7 @@
          "random": test_random();
          "relu_data": test_relu_data();
          "relu_regs": test_relu_regs();
@@ -440,26 +435,11 @@ diff -ruN a/tb/pim_channel_tb.sv b/tb/pim_channel_tb.sv
          default: bench_fail($sformatf("no test named %s", name));
        endcase
        idle(20);
-@@ -2370,6 +2754,7 @@
-     // ring edges on odd picoseconds: they never meet a clk negedge, where rst_n moves
-     ring_offset_ns = (2.0 * $urandom_range(2000, 100) + 1.0) / 1000.0;
-     bench = new(ports);
-+    bench.clk_period_ns = period_ns;
-     if ($value$plusargs("verbose=%d", bench.model.verbose))
-       $display("model verbosity %0d", bench.model.verbose);
-   end
-@@ -2384,8 +2769,14 @@
-     forever #5.0 ports.ring_clk = ~ports.ring_clk;
-   end
+@@ -2456,6 +2835,7 @@
  
-+  always @(posedge ports.clk) begin
-+    bench.last_clk_rise = $realtime;
-+    bench.clk_rises++;
-+  end
-+
    always @(posedge ports.ring_clk) begin
-     bench.last_ring_rise = $realtime;
-+    bench.model.ring_edge_clk = bench.clk_cycle_after($realtime);
+     bench.last_ring_rise_fs = bench.ring_edge_fs(2 * bench.model.rcyc + 1);
++    bench.model.ring_edge_clk = bench.clk_cycle_after_ring(bench.model.rcyc);
      bench.model.ring_edge();
    end
  
