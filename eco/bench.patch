@@ -469,7 +469,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
      bit [4:0] instr_ptr;
      bit [4:0] loop_start[3];
      bit [7:0] loop_count[3];
-@@ -308,6 +319,7 @@
+@@ -309,6 +320,7 @@
      function void reset_core_state();
        prog_last = 0;
        shift_amount = 0;
@@ -477,7 +477,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        instr_ptr = 0;
        for (int i = 0; i < 3; i++) begin
          loop_start[i] = 0;
-@@ -387,7 +399,7 @@
+@@ -388,7 +400,7 @@
          REG_CTRL: return {7'd0, state != IDLE};
          REG_ERR: return {1'b0, err};
          REG_PROG_LAST: return {3'd0, prog_last};
@@ -486,7 +486,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
          REG_LOOP0_START: return {3'd0, loop_start[0]};
          REG_LOOP0_COUNT: return loop_count[0];
          REG_LOOP1_START: return {3'd0, loop_start[1]};
-@@ -395,6 +407,7 @@
+@@ -396,6 +408,7 @@
          REG_LOOP2_START: return {3'd0, loop_start[2]};
          REG_LOOP2_COUNT: return loop_count[2];
          REG_INSTR_PTR: return {3'd0, instr_ptr};
@@ -494,7 +494,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
          default: return 8'd0;
        endcase
      endfunction
-@@ -449,7 +462,7 @@
+@@ -450,7 +463,7 @@
      function void load_holding_rows();
        for (int p = 0; p < part_count; p++)
          for (int l = 0; l < lane_count; l++) begin
@@ -503,7 +503,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
            hold_known[p][l] = acc_known[p][l];
          end
      endfunction
-@@ -553,7 +566,10 @@
+@@ -554,7 +567,10 @@
          end else begin
            case (addr)
              REG_PROG_LAST: prog_last = data[4:0];

@@ -229,6 +229,7 @@ package pim_model_pkg;
     int lt_id;
     longint lt_r;
     longint lt_deadline;
+    longint lt_refused_by;
     bit lt_write;
     bit [6:0] lt_addr;
     bit [7:0] lt_data;
@@ -897,6 +898,7 @@ package pim_model_pkg;
             lt_id = in_id[s];
             lt_r = rcyc - 1;
             lt_deadline = lt_r + 10;
+            lt_refused_by = lt_r + 7;
             lt_write = frame.write;
             lt_addr = frame.addr;
             lt_data = frame.data;
@@ -957,6 +959,9 @@ package pim_model_pkg;
         end
         if (lt_active && rcyc >= lt_r + 2)
           lt_deadline++;
+        // a refusal due in this slot waits one ring cycle
+        if (lt_active && rcyc >= lt_r + 5 && rcyc <= lt_refused_by)
+          lt_refused_by++;
         fx_valid[s] = 0;
       end else if (lt_active && rcyc >= lt_r + 2) begin
         if (out.valid) begin
@@ -969,8 +974,9 @@ package pim_model_pkg;
           end else if (out.refused) begin
             if (!lt_core_reset)
               fail($sformatf("ring request for address %02h refused with the core out of reset", lt_addr));
-            else if (rcyc < lt_r + 5 || rcyc > lt_r + 7)
-              fail($sformatf("refused response %0d ring cycles after the request, expected 5 to 7", rcyc - lt_r));
+            else if (rcyc < lt_r + 5 || rcyc > lt_refused_by)
+              fail($sformatf("refused response %0d ring cycles after the request, expected 5 to %0d", rcyc - lt_r,
+                             lt_refused_by - lt_r));
             if (out.data != 0)
               fail("refused response with data");
             ring_status[lt_id] = RING_REFUSED;

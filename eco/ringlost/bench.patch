@@ -487,7 +487,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
      bit snap_wr_accept[HIST];
      longint snap_cyc[HIST];
  
-@@ -244,9 +246,21 @@
+@@ -245,9 +247,21 @@
      bit [6:0] lt_addr;
      bit [7:0] lt_data;
      longint lt_clk0;
@@ -509,7 +509,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
      bit [7:0] ring_result[int];
      longint ring_done_rcyc[int];
  
-@@ -272,6 +286,10 @@
+@@ -273,6 +287,10 @@
        rcyc = 0;
        lt_active = 0;
        lt_id = -1;
@@ -520,7 +520,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        figure_on = 0;
        figure_steps = 0;
        figure_first = -1;
-@@ -397,7 +415,7 @@
+@@ -398,7 +416,7 @@
      function bit [7:0] reg_value(bit [6:0] addr);
        case (addr)
          REG_CTRL: return {7'd0, state != IDLE};
@@ -529,7 +529,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
          REG_PROG_LAST: return {3'd0, prog_last};
          REG_SHIFT: return {relu, 2'd0, shift_amount};
          REG_LOOP0_START: return {3'd0, loop_start[0]};
-@@ -422,7 +440,7 @@
+@@ -423,7 +441,7 @@
          ibuf_known[i] = 0;
      endfunction
  
@@ -538,7 +538,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        int h;
        h = int'(cyc % HIST);
        snap_cyc[h] = cyc;
-@@ -431,12 +449,13 @@
+@@ -432,12 +450,13 @@
        snap_reset[h] = core_in_reset;
        snap_mrw_addr[h] = mrw_addr;
        snap_err_set[h] = err_set;
@@ -553,7 +553,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        if (cyc <= ctrl_x_until)
          snap_x[h][REG_CTRL] = 8'h01;
      endfunction
-@@ -468,7 +487,7 @@
+@@ -469,7 +488,7 @@
      endfunction
  
      // Issue the instruction at pc for the strobe of cycle t, and find the next pc
@@ -562,7 +562,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        bit [11:0] word;
        bit [1:0] op;
        bit close;
-@@ -538,7 +557,7 @@
+@@ -539,7 +558,7 @@
      endfunction
  
      function void register_write(bit [6:0] addr, bit [7:0] data, run_state_e judged,
@@ -571,7 +571,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        bit [31:0] word;
        if (addr == REG_CTRL) begin
          if (data[1]) begin
-@@ -559,7 +578,7 @@
+@@ -560,7 +579,7 @@
            end
          end
        end else if (addr == REG_ERR) begin
@@ -580,7 +580,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        end else if (is_program_reg(addr)) begin
          if (judged != IDLE) begin
            err_set[ERR_PROG_DROP] = 1;
-@@ -604,8 +623,8 @@
+@@ -605,8 +624,8 @@
        longint t;
        int s;
        run_state_e judged;
@@ -591,7 +591,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        int mrw_addr;
        bit wr_accept;
        t = cyc;
-@@ -636,7 +655,7 @@
+@@ -637,7 +656,7 @@
          if (t >= fall_cyc + 2) begin
            reset_core_state();
            cyc = t + 1;
@@ -600,7 +600,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
            return;
          end
        end
-@@ -765,8 +784,12 @@
+@@ -766,8 +785,12 @@
            end
          end
  
@@ -614,7 +614,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
            register_write(in.mrw_addr, in.mrw_data, judged, err_set, err_clear, t);
          end
  
-@@ -778,13 +801,59 @@
+@@ -779,13 +802,59 @@
            ev_ro_acc[rs] = in.rd_acc;
            ev_ro_slice[rs] = in.rd_slice;
          end
@@ -675,7 +675,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
      endfunction
  
      // --------------------------------------------------------------
-@@ -917,6 +986,12 @@
+@@ -919,6 +988,12 @@
              lt_addr = frame.addr;
              lt_data = frame.data;
              lt_clk0 = in_clk[s];
@@ -688,7 +688,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
              lt_core_reset = 0;
              lt_fall_clk = NEVER;
            end
-@@ -996,7 +1071,10 @@
+@@ -1002,7 +1077,10 @@
              if (lt_write) begin
                if (out.data != lt_data)
                  fail($sformatf("ring write response data %02h, expected %02h", out.data, lt_data));
@@ -700,7 +700,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
                  ring_write_effect(lt_addr, lt_data, lt_clk0, cyc);
              end else begin
                if (!read_matches(lt_addr, out.data, lt_clk0, to_clk))
-@@ -1018,7 +1096,7 @@
+@@ -1024,7 +1102,7 @@
      endfunction
  
      function void adopt_err(bit [7:0] data, longint from_clk);
@@ -709,7 +709,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        later = 0;
        for (longint c = from_clk; c <= cyc; c++) begin
          int h;
-@@ -1026,7 +1104,7 @@
+@@ -1032,7 +1110,7 @@
          if (snap_cyc[h] == c)
            later |= snap_err_set[h];
        end
@@ -718,7 +718,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        err_x = 0;
      endfunction
  
-@@ -1037,7 +1115,10 @@
+@@ -1043,7 +1121,10 @@
        bit idle_all;
        bit idle_none;
        bit issuing_all;
@@ -730,7 +730,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        bit wr_during;
        same = 0;
        cycles = 0;
-@@ -1045,6 +1126,9 @@
+@@ -1051,6 +1132,9 @@
        idle_none = 1;
        issuing_all = 1;
        set_during = 0;
@@ -740,7 +740,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        wr_during = 0;
        for (longint c = c0; c <= c1; c++) begin
          int h;
-@@ -1061,6 +1145,11 @@
+@@ -1067,6 +1151,11 @@
          if (snap_state[h] != ISSUING || snap_unsure[h])
            issuing_all = 0;
          set_during |= snap_err_set[h];
@@ -752,7 +752,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
        end
        for (longint c = c0 - 5; c <= c1; c++) begin
          int h;
-@@ -1071,11 +1160,23 @@
+@@ -1077,11 +1166,23 @@
  
        if (addr > REG_INSTR_BYTE)
          return;
@@ -779,7 +779,7 @@ diff -ruN a/tb/pim_model.sv b/tb/pim_model.sv
          else
            ambiguous($sformatf("ring write to %02h meets mode-register writes in some cycles", addr));
          return;
-@@ -1107,14 +1208,14 @@
+@@ -1113,14 +1214,14 @@
            end
          end
          REG_ERR: begin
