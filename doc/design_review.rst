@@ -247,3 +247,40 @@ Each of the fix's checks has been run in full:
      - ``make handoff`` builds the 1.2 set and ``make handoff-check`` reads it back; the views meet release 1.0.1's bar (top -5.9 to -0.5 ps, the partitions inside the top -10.4 to -3.9 ps)
    * - Masks
      - ``make lost-masks``: V1 to V4 and M2 to M5 changed, every other layer and every cell placement the same (top run record 17)
+
+Testbench at other periods
+--------------------------
+
+The plan for the 9600 speed grade was read against the requirements, the
+earlier records and the testbench, which that grade will lock. Two of the
+cases concern the testbench and are fixed ahead of the grade. The sweep
+named below runs every bench run at 0.75, 0.830, 0.832, 0.833, 0.86, 0.938
+and 1.0 ns with seeds 1 to 16, on the 1.2 sources, in Verilator and in the
+simulator that ``tools/`` names (testbench notes, *Clocks at any period*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The bench started ``clk`` at 1 ps and toggled it every half period, rounded to the picosecond, and put ring edges on odd picoseconds. At 0.833 ns the simulated period was 0.834 ns and ``errors,relu_regs,ring_lost`` failed with seed 1. At 0.832 and 0.86 ns rising ``clk`` edges met ring edges, where the ring-write aiming counted the wrong ``clk`` edge (seeds 11 and 3). At 0.830 ns ``ring_xfer_reset`` failed with seed 3, because ``rst_n`` fell at the instant of the ring edge that judged a request
+     - high
+     - Clock edges computed from their number in femtoseconds, ``clk`` edges on even and ring edges on odd femtoseconds so that they never meet, and the aiming and the waits on the ring phase from the same edge times. The 0.830 ns case is a race of the bench, not a fault of the RTL or of the model's rule
+     - ``make bench-sweep`` (all twelve runs, the four failing cases among them); its sample ``make ci-bench-sweep`` in CI
+   * - SG-2
+     - The bench counted times in 0.938 ns cycles. Its core reset of 48 cycles is 40.0 ns at 0.833 ns and 39.8 ns at 0.830 ns, under the four ``ring_clk`` periods that the specification says it covers, and ``ring_xfer_reset`` stepped every cycle only up to offset 40, where the acknowledge arrives at 0.938 ns and not at 0.833 ns
+     - high
+     - The interface specification gives the core reset minimum as 40 ns and 48 cycles, whichever is longer, with what the ring stop needs. The bench derives every reset length, sweep bound and step from the period: ``reset_min`` resets at that minimum at every period, and ``ring_xfer_reset`` steps every cycle from 15 to 45 ns after the request
+     - ``reset_min``, ``core_reset``, ``ring_xfer_reset`` and the ``FEATURES`` sweep of ``relu_regs`` in ``make bench-sweep``. The survivors' proofs still model the 0.938 ns clock and are run again for the speed grade at its own ratio
+
+``make bench-sweep`` at ``a276a96`` passed all 1,344 cases in both
+simulators (top run record 19). On the way it found one check of the
+reference model that was stricter than the specification, a refusal that a
+passing frame delays, which the model now allows. The bench's 0.938 ns
+stimulus stays as it was in every run but ``core_reset`` and
+``ring_xfer_reset``, whose derived waits and steps changed it.

@@ -45,3 +45,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 09-relu-path,pim_bank_pair,timing trace,47.5,0,,,,,"release 1.1 worst path (lane 25, shift[1] to holding_byte[2]) against the same stages in 1.0, SS with sign-off's parasitics: 94.9 ps lost, 76.7 to the ReLU's AOI21 and AND2 and the rising endpoint, 14.4 to the sign net's new pins and wire, 3.7 to clock and shifter, none to the relu net; a mask from the accumulator's sign estimated at +74 ps"
 17-ringlost-metal-fix,pim_channel,sign-off,25.3,0,10.3,0,0,2057,"release 1.2 metal fix on the 1.1 top at 0f63c2c: 48 spare gates and a spare flop, 94 nets rerouted on M2 to M5, no cell added, removed, resized or moved; estimate before the layout run +11.7/+10.6 ps; every sign-off check passes but record (first row); masks V1 to V4 and M2 to M5 changed"
 18-signoff-release-1.2,pim_channel,sign-off,25.3,0,10.3,0,0,2057,"make signoff from a fresh clone at 0c51dec, 5,719 s: SIGNOFF PASS for all five configurations, every own check passing on the 1.0, 1.1 and 1.2 layouts; signoff run --release of pim_channel-ringlost PASS in the clone; 1.2 hand-off built and read back; CI PASS at 7b07f13 in 1,372 s"
+19-bench-periods,pim_channel,bench sweep,,,,,,,"testbench at any clk period: make bench-sweep at a276a96, every run at 0.75 to 1.0 ns (7 periods) by seeds 1 to 16 in Verilator and the four-state simulator, 1,344 of 1,344 cases pass in 344 s on 6 processes (c053e35: 24 failed), and 960 of 960 at five more periods; the four failures traced to the bench clock rounding, edges that met and a reset at the instant of a ring edge; one model check loosened to the specification"

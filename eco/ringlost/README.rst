@@ -48,8 +48,9 @@ of ``LOOP0_COUNT`` at different phases while the command port writes
 the core performs in cycle ``a`` returns the value written on the port in
 cycle ``a-2``, so each read gives its own access cycle. The four must give
 the same delay, which is then handed to the model. On the patched RTL it is
-2 cycles at every phase measured (seed 1: 101 to 801 ps from the ring edge
-to the ``clk`` edge).
+2 cycles at every phase measured (seed 1 at 0.938 ns: 100.749 to 800.749 ps
+from the ring edge to the ``clk`` edge, the same cycles as before the ring
+edges moved 251 fs off the picosecond).
 
 From then on the bench puts each ring request into a chosen ring cycle,
 works out the core cycle ``a`` that will take it, and drives the
