@@ -46,3 +46,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 17-ringlost-metal-fix,pim_channel,sign-off,25.3,0,10.3,0,0,2057,"release 1.2 metal fix on the 1.1 top at 0f63c2c: 48 spare gates and a spare flop, 94 nets rerouted on M2 to M5, no cell added, removed, resized or moved; estimate before the layout run +11.7/+10.6 ps; every sign-off check passes but record (first row); masks V1 to V4 and M2 to M5 changed"
 18-signoff-release-1.2,pim_channel,sign-off,25.3,0,10.3,0,0,2057,"make signoff from a fresh clone at 0c51dec, 5,719 s: SIGNOFF PASS for all five configurations, every own check passing on the 1.0, 1.1 and 1.2 layouts; signoff run --release of pim_channel-ringlost PASS in the clone; 1.2 hand-off built and read back; CI PASS at 7b07f13 in 1,372 s"
 19-bench-periods,pim_channel,bench sweep,,,,,,,"testbench at any clk period: make bench-sweep at a276a96, every run at 0.75 to 1.0 ns (7 periods) by seeds 1 to 16 in Verilator and the four-state simulator, 1,344 of 1,344 cases pass in 344 s on 6 processes (c053e35: 24 failed), and 960 of 960 at five more periods; the four failures traced to the bench clock rounding, edges that met and a reset at the instant of a ring edge; one model check loosened to the specification"
+20-signoff-bench-periods,pim_channel,sign-off,25.3,0,10.3,0,0,2057,"make signoff THREADS=8 from a fresh clone at a276a96 with the testbench for any period, 5,716 s: SIGNOFF PASS for all five configurations, every own check passing; every released layout rebuilt byte for byte, record check passed with runs/signoff.csv unchanged; faults 6, 7 and 7 caught, mutants pass"
