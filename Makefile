@@ -4,6 +4,19 @@ BUILD := build
 PYTHON ?= python3
 LEVELS := pim_bank_pair pim_channel
 
+# Speed grade: none for the 1,066 MHz grade of releases 1.0 to 1.2, 9600 for release 2.0 at
+# 1,200 MHz (grade/grade.mk). One flow serves both: the grade names the levels' designs,
+# constraints and build folders, and the layout scripts read it for their few settings that differ.
+GRADE ?=
+GRADES := 9600
+ifneq ($(filter-out $(GRADES),$(GRADE)),)
+$(error GRADE=$(GRADE) is not a speed grade: give one of $(GRADES), or none)
+endif
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_BUILD := $(BUILD)$(if $(GRADE),/$(GRADE))
+# The grade's sources, a patched copy that grade/grade.mk makes
+GRADE_SRC_DONE := $(if $(GRADE),$(GRADE_BUILD)/src/done)
+
 .PHONY: all kit synth equiv early test sim signoff clean
 all: synth
 
@@ -49,8 +62,11 @@ $(BUILD)/kit/liberty/done: $(BUILD)/kit/liberty.sum
 kit: $(MACRO_LIBS_LIST) $(MACRO_LEFS_LIST) $(BUILD)/kit/liberty/done
 
 # Synthesis libraries: the slow corner, LVT and RVT only, so that the SLVT
-# share stays far under its limit; the macros' views come last.
-SYNTH_VT ?= LVT RVT
+# share stays far under its limit; the macros' views come last. The 9600 grade sets its own
+# (grade/grade.mk).
+SYNTH_VT_ ?= LVT RVT
+SYNTH_VT_9600 ?= LVT RVT
+SYNTH_VT ?= $(SYNTH_VT_$(GRADE))
 SLOW_LIBS := $(foreach vt,$(SYNTH_VT), \
     $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -60,25 +76,27 @@ SLOW_LIBS := $(foreach vt,$(SYNTH_VT), \
 macro_libs = $(shell cat $(MACRO_LIBS_LIST) 2>/dev/null)
 
 # Synthesis
-# The top keeps the hardened partition as an instance.
-synth_files = $(call design_files,$(1))
+# The top keeps the hardened partition as an instance. Each grade synthesizes the files that its
+# levels' designs list, with the constraints of its own.
+synth_files = $(call design_files,$(1)$(GRADE_SUFFIX))
+synth_sdc = constraints/$(1)$(GRADE_SUFFIX).func.sdc
 BLACKBOXES_pim_bank_pair :=
 BLACKBOXES_pim_channel := pim_bank_pair
 
 define synth_level
-$(BUILD)/$(1)/synth/inputs.sum: FORCE | $(MACRO_LIBS_LIST)
-	$$(call content_stamp,$$(call synth_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl designs/$(1).json $(MACRO_LIBS_LIST) $$(SLOW_LIBS) $$(macro_libs),"$$(TOOL_VERSIONS)" $$(SYNTH_EFFORT) $$(BLACKBOXES_$(1)))
+$(GRADE_BUILD)/$(1)/synth/inputs.sum: FORCE $(GRADE_SRC_DONE) | $(MACRO_LIBS_LIST)
+	$$(call content_stamp,$$(call synth_files,$(1)) $(call synth_sdc,$(1)) tools/synth.tcl designs/$(1)$(GRADE_SUFFIX).json $(MACRO_LIBS_LIST) $$(SLOW_LIBS) $$(macro_libs),"$$(TOOL_VERSIONS)" $$(SYNTH_EFFORT) $$(BLACKBOXES_$(1)))
 
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth/inputs.sum
-	$$(call synthesize,$(1),$$(call synth_files,$(1)),$$(strip $$(SLOW_LIBS) $$(macro_libs)),constraints/$(1).func.sdc,$$@,$(BUILD)/$(1)/synth,$$(BLACKBOXES_$(1)))
+$(GRADE_BUILD)/$(1)/synth.v: $(GRADE_BUILD)/$(1)/synth/inputs.sum
+	$$(call synthesize,$(1),$$(call synth_files,$(1)),$$(strip $$(SLOW_LIBS) $$(macro_libs)),$(call synth_sdc,$(1)),$$@,$(GRADE_BUILD)/$(1)/synth,$$(BLACKBOXES_$(1)))
 
-synth-$(1): $(BUILD)/$(1)/synth.v
+synth-$(1): $(GRADE_BUILD)/$(1)/synth.v
 
-equiv-$(1): $(BUILD)/$(1)/synth.v
-	$$(call prove_equal,$(1),$$(call synth_files,$(1)),$$(strip $$(SLOW_LIBS) $$(macro_libs)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equiv,$$(BLACKBOXES_$(1)))
+equiv-$(1): $(GRADE_BUILD)/$(1)/synth.v
+	$$(call prove_equal,$(1),$$(call synth_files,$(1)),$$(strip $$(SLOW_LIBS) $$(macro_libs)),$(GRADE_BUILD)/$(1)/synth.v,$(GRADE_BUILD)/$(1)/synth/stages,$(GRADE_BUILD)/$(1)/equiv,$$(BLACKBOXES_$(1)))
 
-early-$(1): $(BUILD)/$(1)/synth.v
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/synth.v -j $(THREADS)
+early-$(1): $(GRADE_BUILD)/$(1)/synth.v
+	signoff run signoff/$(1)$(GRADE_SUFFIX).toml --early $(GRADE_BUILD)/$(1)/synth.v -j $(THREADS)
 
 .PHONY: synth-$(1) equiv-$(1) early-$(1)
 endef
@@ -139,6 +157,9 @@ include eco/eco.mk
 
 # Release 1.2, made in metal on the 1.1 top
 include eco/ringlost.mk
+
+# Release 2.0, the 9600 speed grade
+include grade/grade.mk
 
 # Sign-off outputs of each level, where signoff run puts them
 SIGNOFF_DIR ?= $(BUILD)/signoff

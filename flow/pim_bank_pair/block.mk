@@ -1,31 +1,33 @@
 # Layout stages of the bank-pair partition
 
 PAIR := pim_bank_pair
-PAIR_BUILD := $(BUILD)/$(PAIR)
+PAIR_BUILD := $(GRADE_BUILD)/$(PAIR)
+PAIR_SDC := constraints/$(PAIR)$(GRADE_SUFFIX).func.sdc
+PAIR_CONFIG := signoff/$(PAIR)$(GRADE_SUFFIX).toml
 PAIR_FLOW := flow/$(PAIR)
-PAIR_COMMON := $(foreach library,kit rc report scan,flow/lib/$(library).tcl) $(PAIR_FLOW)/setup.tcl $(MACRO_LEFS_LIST) $(MACRO_LIBS_LIST)
+PAIR_COMMON := $(foreach library,kit rc report scan spares,flow/lib/$(library).tcl) $(PAIR_FLOW)/setup.tcl $(MACRO_LEFS_LIST) $(MACRO_LIBS_LIST)
 
 # Stage stamps follow the content of each stage's scripts and settings
 $(PAIR_BUILD)/floorplan.sum: FORCE
-	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/floorplan.tcl $(PAIR_FLOW)/pins.tcl constraints/$(PAIR).func.sdc,"$(PNR_VERSION)")
+	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/floorplan.tcl $(PAIR_FLOW)/pins.tcl $(PAIR_SDC),"$(PNR_VERSION)")
 
 $(PAIR_BUILD)/pdn.sum: FORCE
 	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/pdn.tcl,"$(PNR_VERSION)")
 
 $(PAIR_BUILD)/place.sum: FORCE
-	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/place.tcl constraints/$(PAIR).func.sdc,"$(PNR_VERSION)")
+	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/place.tcl $(PAIR_SDC),"$(PNR_VERSION)")
 
 $(PAIR_BUILD)/clock.sum: FORCE
-	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/clock.tcl constraints/$(PAIR).func.sdc,"$(PNR_VERSION)")
+	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/clock.tcl $(PAIR_SDC),"$(PNR_VERSION)")
 
 $(PAIR_BUILD)/route.sum: FORCE
-	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/route.tcl constraints/$(PAIR).func.sdc,"$(PNR_VERSION)")
+	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/route.tcl $(PAIR_SDC),"$(PNR_VERSION)")
 
 $(PAIR_BUILD)/eco.sum: FORCE
-	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/eco.tcl constraints/$(PAIR).func.sdc,"$(PNR_VERSION)")
+	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/eco.tcl $(PAIR_SDC),"$(PNR_VERSION)")
 
 $(PAIR_BUILD)/views.sum: FORCE
-	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/views.tcl constraints/$(PAIR).func.sdc,"$(PNR_VERSION)")
+	$(call content_stamp,$(PAIR_COMMON) $(PAIR_FLOW)/views.tcl $(PAIR_SDC),"$(PNR_VERSION)")
 
 $(PAIR_BUILD)/floorplan.odb: $(PAIR_BUILD)/floorplan.sum $(PAIR_BUILD)/synth.v
 	$(call layout_stage,$(PAIR),floorplan)
@@ -70,11 +72,11 @@ $(PAIR_BUILD)/placed.png: $(PAIR_BUILD)/placed.def flow/lib/picture.tcl
 
 # Constraints and taps of the placed partition
 early-place-$(PAIR): $(PAIR_BUILD)/placed.def
-	signoff run signoff/$(PAIR).toml --early $< --out $(PAIR_BUILD)/signoff_early -j $(THREADS)
+	signoff run $(PAIR_CONFIG) --early $< --out $(PAIR_BUILD)/signoff_early -j $(THREADS)
 
 # Sign-off of the partition
 signoff-$(PAIR): final-$(PAIR)
-	signoff run signoff/$(PAIR).toml -j $(THREADS)
+	signoff run $(PAIR_CONFIG) -j $(THREADS)
 
 floorplan-$(PAIR): $(PAIR_BUILD)/pdn.odb
 place-$(PAIR): $(PAIR_BUILD)/placed.odb $(PAIR_BUILD)/placed.png

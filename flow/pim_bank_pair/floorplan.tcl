@@ -38,9 +38,10 @@ if {$core_width < $south_span + 2.0 * $core_margin} {
     error [format "the frozen core is %.3f um wide, and the south pins need %.3f um" $core_width \
         [expr {$south_span + 2.0 * $core_margin}]]
 }
-if {$core_width * $core_height < $core_area} {
-    error [format "the netlist needs %.1f um2 of core at %.2f utilization, and the frozen core has %.1f um2" \
-        $core_area $core_utilization [expr {$core_width * $core_height}]]
+set start_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+if {$start_utilization > $core_utilization_max} {
+    error [format "the netlist needs %.1f um2 of core at %.2f utilization, and the frozen core has %.1f um2, %.1f%% full" \
+        $core_area $core_utilization [expr {$core_width * $core_height}] [expr {100.0 * $start_utilization}]]
 }
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]

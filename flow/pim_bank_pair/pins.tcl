@@ -21,12 +21,14 @@ proc bus_bits {name first last} {
     return $bits
 }
 
+# Release 1.1 added bc_relu beside bc_shift, which a netlist of 1.0 lacks.
+set relu_pins [expr {[llength [get_ports -quiet bc_relu]] ? {bc_relu} : {}}]
 set middle [concat \
     [bus_bits bc_wr_data 0 63] \
     {bc_wr_valid bc_wr_half sel_wr bc_op_valid bc_op[0] bc_op[1] bc_close bc_close_prev} \
     [bus_bits bc_row 0 5] \
     {clk rst_n scan_en} \
-    [bus_bits bc_shift 0 4] \
+    [bus_bits bc_shift 0 4] $relu_pins \
     {bc_ro_acc bc_ro_slice[0] bc_ro_slice[1] sel_ro} \
     [bus_bits bc_wr_data 64 127]]
 

@@ -26,6 +26,11 @@ global_placement -timing_driven -density $place_density -skip_initial_place
 foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# Spare cells, off the scan chains, which are stitched by now
+if {$spare_groups > 0} {
+    place_spare_groups spare_ $spare_masters $spare_tie $spare_groups $spare_anchors
+}
 estimate_parasitics -placement
 
 # Electrical repair. scan_en reaches every scan flop and clock gate and gets its tree here, but

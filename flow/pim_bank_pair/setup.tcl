@@ -9,20 +9,26 @@ proc setting_from_env {name default} {
     return $default
 }
 
+# Speed grade: none for the 1,066 MHz grade of releases 1.0 to 1.2, 9600 for release 2.0. It
+# names the constraints, and the settings that differ stand at the end of this file.
+set grade [setting_from_env GRADE ""]
+set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
 set build_dir [setting_from_env BUILD_DIR build/$block]
 set kit_dir [setting_from_env KIT_DIR build/kit]
 set netlist [setting_from_env NETLIST $build_dir/synth.v]
-set sdc_func [setting_from_env SDC_FUNC constraints/$block.func.sdc]
+set sdc_func [setting_from_env SDC_FUNC constraints/$block$grade_suffix.func.sdc]
 
 # Pinned, because the tools repeat a result exactly only at one thread count
 set_thread_count 8
 
-foreach library {kit rc report scan} {
+foreach library {kit rc report scan spares} {
     source [file join [file dirname [info script]] .. lib $library.tcl]
 }
 
 # Floorplan
 set core_utilization 0.52
+# The frozen core may start fuller than planned, up to the floorplan check's bound
+set core_utilization_max 0.54
 set core_aspect [expr {122.0 / 80.0}]
 set core_margin 1.08
 # The outline frozen with the RTL: core 75.924 x 106.650 um, die 78.084 x 108.810 um
@@ -87,6 +93,8 @@ set scan_flop_map {
 set signal_layers M1-M6
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* *_SL}
+# Spare groups for metal fixes, added at placement where the grade asks for them
+set spare_groups 0
 
 # Clock tree
 # LVT buffers keep the edges sharp at the slow corner. The sign-off limit on clock-pin slew is
@@ -122,3 +130,17 @@ set fill_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLER
 # ECO on the routed database, which mends only the ends that miss, setup with the flat margin
 set eco_hold_margin 5
 set eco_setup_margin 45
+
+# The 9600 grade at 0.833 ns (design plan, Release 2.0)
+if {$grade eq "9600"} {
+    # Detailed routing only within 5% of the 0.833 ns period
+    set route_setup_floor -42
+    # Spares of release 1.1's kinds and count, over the lanes and the control logic
+    set spare_groups 37
+    set spare_masters {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+        INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R BUFx4_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+    set spare_tie TIELOx1_ASAP7_75t_R
+    set spare_anchors {{gen_lane*} {u_control.* u_operand_buffer.* u_readout*}}
+} elseif {$grade ne ""} {
+    error "GRADE=$grade is not a speed grade of $block"
+}

@@ -1,12 +1,13 @@
 # Layout stages of pim_channel
 
-TOP_BUILD := $(BUILD)/pim_channel
+TOP_BUILD := $(GRADE_BUILD)/pim_channel
+TOP_SDC := constraints/pim_channel$(GRADE_SUFFIX).func.sdc
 TOP_FLOW := flow/pim_channel
 TOP_SETTINGS := $(TOP_FLOW)/setup.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/report.tcl $(PNR_TOP_SETTINGS)
 TOP_SCAN := $(TOP_FLOW)/scan.tcl flow/lib/scan.tcl
-PARTITION_LEF ?= $(BUILD)/pim_bank_pair/pim_bank_pair.lef
-PARTITION_LIB ?= $(BUILD)/pim_bank_pair/pim_bank_pair_slow.lib
-PARTITION_LIBS := $(foreach role,slow typical fast,$(BUILD)/pim_bank_pair/pim_bank_pair_$(role).lib)
+PARTITION_LEF ?= $(GRADE_BUILD)/pim_bank_pair/pim_bank_pair.lef
+PARTITION_LIB ?= $(GRADE_BUILD)/pim_bank_pair/pim_bank_pair_slow.lib
+PARTITION_LIBS := $(foreach role,slow typical fast,$(GRADE_BUILD)/pim_bank_pair/pim_bank_pair_$(role).lib)
 OPENROAD ?= openroad
 
 # Stage inputs, by content
@@ -21,21 +22,21 @@ $(TOP_BUILD)/pdn.sum: FORCE $(TOP_BUILD)/pins.odb
 	$(call content_stamp,$(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS) $(TOP_BUILD)/pins.odb,"$(PNR_VERSION)")
 
 $(TOP_BUILD)/placed.sum: FORCE $(TOP_BUILD)/pdn.odb
-	$(call content_stamp,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/readout_chain.tcl $(TOP_FLOW)/guides.tcl \
+	$(call content_stamp,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/readout_chain.tcl $(TOP_FLOW)/guides.tcl flow/lib/spares.tcl \
 	    $(TOP_FLOW)/reports.tcl $(TOP_SCAN) $(TOP_SETTINGS) $(TOP_BUILD)/pdn.odb \
-	    constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
+	    $(TOP_SDC),"$(PNR_VERSION)")
 
 $(TOP_BUILD)/clock.sum: FORCE $(TOP_BUILD)/placed.odb $(PARTITION_LIBS)
 	$(call content_stamp,$(TOP_FLOW)/clock.tcl $(TOP_FLOW)/reports.tcl $(TOP_SETTINGS) $(TOP_BUILD)/placed.odb \
-	    $(PARTITION_LIBS) constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
+	    $(PARTITION_LIBS) $(TOP_SDC),"$(PNR_VERSION)")
 
 $(TOP_BUILD)/routed.sum: FORCE $(TOP_BUILD)/clock.odb
 	$(call content_stamp,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/reports.tcl $(TOP_SETTINGS) $(TOP_BUILD)/clock.odb \
-	    constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
+	    $(TOP_SDC),"$(PNR_VERSION)")
 
 $(TOP_BUILD)/eco.sum: FORCE $(TOP_BUILD)/routed.odb
 	$(call content_stamp,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/reports.tcl $(TOP_SETTINGS) $(TOP_BUILD)/routed.odb \
-	    constraints/pim_channel.func.sdc,"$(PNR_VERSION)")
+	    $(TOP_SDC),"$(PNR_VERSION)")
 
 # Stages
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum
@@ -61,7 +62,7 @@ $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/
 
 # GDS of the final DEF with the kit's cell layouts and the partition's own GDS
 # in place of their abstracts, streamed by the open layout viewer
-PARTITION_GDS ?= $(BUILD)/pim_bank_pair/eco.gds
+PARTITION_GDS ?= $(GRADE_BUILD)/pim_bank_pair/eco.gds
 TOP_GDS_CELLS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PARTITION_GDS)
 TOP_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(shell cat $(MACRO_LEFS_LIST) 2>/dev/null) $(PARTITION_LEF)
@@ -91,7 +92,7 @@ readme-picture: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 # The sign-off configuration keeps a copy of the bump feed points, which must
 # agree with the grid: power_sources.py --write renews it.
 power-sources-pim_channel: $(TOP_BUILD)/pdn.odb
-	$(PYTHON) $(TOP_FLOW)/power_sources.py --check
+	$(PYTHON) $(TOP_FLOW)/power_sources.py --check --grid $(TOP_BUILD)/power_sources.toml --config signoff/pim_channel$(GRADE_SUFFIX).toml
 
 .PHONY: floorplan-pim_channel place-pim_channel cts-pim_channel route-pim_channel eco-pim_channel
 .PHONY: power-sources-pim_channel final-pim_channel

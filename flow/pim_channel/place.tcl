@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 foreach script {readout_chain guides scan reports} {
     source [file join $flow_dir $script.tcl]
 }
+source [file join $root_dir flow lib spares.tcl]
 
 read_views
 read_db [file join $build_dir pdn.odb]
@@ -98,6 +99,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $buffered_ports] ports buffered"
 set_dont_touch [concat [get_nets -of_objects [get_ports $buffered_ports]] [bank_nets]]
+
+# Spare cells, off the scan chains, which are stitched by now
+if {$spare_groups > 0} {
+    place_spare_groups spare_ $spare_masters $spare_tie $spare_groups $spare_anchors
+}
 
 # Repair and legalization
 estimate_parasitics -placement

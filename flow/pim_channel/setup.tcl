@@ -13,6 +13,11 @@ proc setting {name default} {
     return $default
 }
 
+# Speed grade: none for the 1,066 MHz grade of releases 1.0 to 1.2, 9600 for release 2.0. It
+# names the constraints, and the settings that differ stand at the end of this file.
+set grade [setting GRADE ""]
+set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
+
 # Paths
 set build_dir [setting BUILD_DIR [file join $root_dir build pim_channel]]
 set kit_dir [setting KIT_DIR [file join $root_dir build kit]]
@@ -23,7 +28,7 @@ set partition_libs [dict create slow $partition_lib \
     typical [file join [file dirname $partition_lib] pim_bank_pair_typical.lib] \
     fast [file join [file dirname $partition_lib] pim_bank_pair_fast.lib]]
 set netlist [file join $build_dir synth.v]
-set sdc_file [file join $root_dir constraints pim_channel.func.sdc]
+set sdc_file [file join $root_dir constraints pim_channel$grade_suffix.func.sdc]
 file mkdir [file join $build_dir reports]
 
 # Pinned, because the tools repeat a result exactly only at one thread count
@@ -187,6 +192,8 @@ set place_density 0.62
 set readout_chain_cell OR2x2_ASAP7_75t_R
 set max_wire_length 120
 set port_buffer_cell BUFx4f_ASAP7_75t_L
+# Spare groups for metal fixes, added at placement where the grade asks for them
+set spare_groups 0
 
 # Placement guides by instance name
 set spine_south_cells {u_command_port.* u_register_file.* u_instr_buffer.* u_sequencer.* u_aligner.*
@@ -234,4 +241,17 @@ foreach flavor {R L} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavor
     }
+}
+
+# The 9600 grade at 0.833 ns (design plan, Release 2.0)
+if {$grade eq "9600"} {
+    # Spares of release 1.1's kinds and count, beside the logic that a metal fix would touch,
+    # and none along the strip's far legs where release 1.2 found no use for them
+    set spare_groups 19
+    set spare_masters {NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+        INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R BUFx4_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+    set spare_tie TIELOx1_ASAP7_75t_R
+    set spare_anchors {{u_register_file.*} {u_sequencer.*} {u_instr_buffer.*} {u_aligner.*} {u_readout.*}}
+} elseif {$grade ne ""} {
+    error "GRADE=$grade is not a speed grade of pim_channel"
 }
