@@ -18,6 +18,8 @@ CHECK_MACRO_MODELS ?= models/fakeram7_128x64.sv
 CHECK_SCAN_EXEMPT ?=
 # Design files of the four-state simulation, in place of the design description's
 CHECK_XPROP_FILES ?=
+# clk period of the four-state simulation in ns, empty for the check's own default
+CHECK_XPROP_PERIOD ?=
 
 .PHONY: check-floorplan check-floorplan-partition check-floorplan-top
 .PHONY: check-xprop check-scan check-scan-partition check-scan-top check-tests
@@ -34,7 +36,7 @@ check-floorplan-top:
 
 check-xprop:
 	$(PYTHON) checks/xprop.py $(addprefix --model ,$(CHECK_MACRO_MODELS)) $(if $(CHECK_XPROP_FILES),--files $(CHECK_XPROP_FILES)) \
-	    --work $(CHECKS_DIR)/xprop
+	    $(if $(CHECK_XPROP_PERIOD),--period-ns $(CHECK_XPROP_PERIOD)) --work $(CHECKS_DIR)/xprop
 
 check-scan: check-scan-partition check-scan-top
 

@@ -21,6 +21,12 @@ CONTROL_OUTPUTS = ("gdb_rd_valid", "ring_out_valid", "ring_out_resp", "ring_out_
 OUTPUTS = CONTROL_OUTPUTS + ("gdb_rd_data", "bank_wb_data", "scan_out", "ring_out_hop",
                              "ring_out_write", "ring_out_addr", "ring_out_data")
 RESULT = re.compile(r"^XPROP port (\S+) samples (\d+) unknown (\d+) first (\S+) ns$")
+TIMING = re.compile(r"^XPROP clk period (\S+) ns core reset (\d+) cycles (\S+) ns$")
+FS_PER_NS = 1000000
+
+# Core reset minimum of the specification: 40 ns and 48 clk cycles, whichever is longer
+CORE_RESET_NS = 40
+CORE_RESET_CYCLES = 48
 
 
 def parse_arguments():
@@ -29,8 +35,18 @@ def parse_arguments():
                         help="design files in place of the design description's list")
     parser.add_argument("--model", action="append",
                         help="simulation model of a macro (default: the models folder)")
+    parser.add_argument("--period-ns", type=float, default=0.938, help="clk period (default 0.938)")
+    parser.add_argument("--bench", default=str(BENCH), help="testbench (default tests/xprop_tb.sv)")
     parser.add_argument("--work", required=True, help="folder for the log")
-    return parser.parse_args()
+    arguments = parser.parse_args()
+    period_fs = arguments.period_ns * FS_PER_NS
+    if period_fs < 1 or abs(period_fs - round(period_fs)) > 1e-3:
+        parser.error(f"--period-ns {arguments.period_ns} is not a positive whole number of femtoseconds")
+    return arguments
+
+
+def core_reset_minimum(period_fs):
+    return max(CORE_RESET_CYCLES, (CORE_RESET_NS * FS_PER_NS + period_fs - 1) // period_fs)
 
 
 def design_files():
@@ -50,13 +66,16 @@ def check(report):
     if models is None:
         models = [str(path) for path in sorted((levels.ROOT / "models").glob("*.sv"))]
     files += [model for model in models if model not in files]
-    for path in files + [str(BENCH), str(SEQUENTIAL_MODELS)]:
+    bench = arguments.bench
+    for path in files + [bench, str(SEQUENTIAL_MODELS)]:
         if not Path(path).is_file():
             raise FileNotFoundError(path)
 
     # The clock-gate wrapper instantiates the kit's cell, so its model comes along.
     log = work / "xprop.log"
-    command = [str(SIMULATE), "xprop_tb", str(log), str(BENCH)] + files + [str(SEQUENTIAL_MODELS)]
+    period_fs = round(arguments.period_ns * FS_PER_NS)
+    command = [str(SIMULATE), "xprop_tb", str(log), bench] + files + [str(SEQUENTIAL_MODELS)]
+    command.append(f"+period_ns={period_fs / FS_PER_NS:.6f}")
     report.info(f"{len(files)} design files; log {log}")
     result = subprocess.run(command)
     text = log.read_text(errors="replace") if log.exists() else ""
@@ -64,6 +83,23 @@ def check(report):
         tail = " | ".join(text.strip().splitlines()[-3:])
         report.item(False, f"simulation did not finish (exit {result.returncode}): {tail}")
         return
+
+    # Period and core reset of the run
+    timing = [TIMING.match(line) for line in text.splitlines()]
+    timing = [match for match in timing if match]
+    if len(timing) != 1:
+        report.item(False, f"clk period {arguments.period_ns:g} ns asked, but the log gives {len(timing)} period lines")
+    else:
+        used_period, used_cycles, used_ns = timing[0].groups()
+        used_fs = round(float(used_period) * FS_PER_NS)
+        used_cycles = int(used_cycles)
+        minimum = core_reset_minimum(period_fs)
+        report.info(f"clk period {float(used_period):g} ns, core reset {used_cycles} cycles ({used_ns} ns)")
+        report.item(used_fs == period_fs,
+                    f"clk period {float(used_period):g} ns in the log, {arguments.period_ns:g} ns asked")
+        report.item(used_cycles == minimum,
+                    f"core reset {used_cycles} cycles, the specification's minimum {minimum} at "
+                    f"{arguments.period_ns:g} ns")
 
     found = {}
     for line in text.splitlines():

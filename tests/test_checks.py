@@ -227,14 +227,45 @@ def test_scan_top_broken(tmp_path, broken, expected):
 
 # Four-state reset
 
-def check_xprop(folder, *files):
-    return run_check("xprop.py", "--work", folder / "work", "--files", *files)
+def check_xprop(folder, *files, options=()):
+    return run_check("xprop.py", "--work", folder / "work", *options, "--files", *files)
 
 
 def test_xprop_good_stub(tmp_path):
     status, output = check_xprop(tmp_path, CASES / "xprop_clean.sv")
     assert status == 0, output
     assert output.count("PASS  control output") == 4
+    assert "clk period 0.938 ns, core reset 48 cycles (45.024 ns)" in output, output
+
+
+@pytest.mark.parametrize("period, cycles", [("0.833", 49), ("0.75", 54), ("1.0", 48)])
+def test_xprop_period(tmp_path, period, cycles):
+    status, output = check_xprop(tmp_path, CASES / "xprop_clean.sv", options=("--period-ns", period))
+    assert status == 0, output
+    assert f"clk period {float(period):g} ns, core reset {cycles} cycles" in output, output
+
+
+@pytest.mark.parametrize("change, expected", [
+    (('$value$plusargs("period_ns=%f"', '$value$plusargs("clock_ns=%f"'), "clk period 0.938 ns in the log"),
+    (("(40 * FS_PER_NS + period_fs - 1) / period_fs", "(40 * FS_PER_NS) / period_fs"),
+     "core reset 48 cycles, the specification's minimum 49"),
+    (('$display("XPROP clk period', '$display("XPROP period'), "0 period lines"),
+])
+def test_xprop_bench_off_period(tmp_path, change, expected):
+    bench = (ROOT / "tests" / "xprop_tb.sv").read_text()
+    broken = bench.replace(*change)
+    assert broken != bench
+    path = write(tmp_path, "xprop_tb.sv", broken)
+    status, output = check_xprop(tmp_path, CASES / "xprop_clean.sv",
+                                 options=("--period-ns", "0.833", "--bench", path))
+    assert status != 0
+    assert any(expected in line for line in failures(output)), output
+
+
+def test_xprop_period_not_whole_femtoseconds(tmp_path):
+    status, output = check_xprop(tmp_path, CASES / "xprop_clean.sv", options=("--period-ns", "0.8333333"))
+    assert status != 0
+    assert "whole number of femtoseconds" in output, output
 
 
 def test_xprop_unknown_output(tmp_path):

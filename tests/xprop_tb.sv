@@ -1,11 +1,11 @@
 // Four-state check of pim_channel's outputs after power-up and reset
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module xprop_tb;
 
-  localparam realtime CLK_PERIOD = 0.938;
+  localparam longint FS_PER_NS = 1000000;
+  localparam longint CLK_START_FS = 1000000;
   localparam realtime RING_PERIOD = 10.0;
-  localparam int CORE_RESET_CYCLES = 48;
   localparam int RING_RESET_CYCLES = 4;
   localparam int CORE_IDLE_CYCLES = 64;
   localparam int RING_IDLE_CYCLES = 12;
@@ -53,14 +53,46 @@ module xprop_tb;
 
   pim_channel dut (.*);
 
+  // Clock period and core reset length
+  // The core reset is the specification's minimum, 40 ns and 48 cycles,
+  // whichever is longer.
+  real period_ns;
+  longint period_fs;
+  int core_reset_cycles;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.938;
+    period_fs = longint'(period_ns * FS_PER_NS);
+    if (period_fs <= 0)
+      $fatal(1, "XPROP clk period %0.6f ns is not positive", period_ns);
+    core_reset_cycles = int'((40 * FS_PER_NS + period_fs - 1) / period_fs);
+    if (core_reset_cycles < 48)
+      core_reset_cycles = 48;
+    $display("XPROP clk period %0.6f ns core reset %0d cycles %0.3f ns", real'(period_fs) / FS_PER_NS,
+             core_reset_cycles, real'(core_reset_cycles * period_fs) / FS_PER_NS);
+  end
+
   // Clocks
   // Both start unknown and the ring clock starts at an odd phase, so the two
   // domains meet the reset at unrelated points of their cycles.
+  // Each clk edge is placed at the femtosecond that its number gives, so that a
+  // half period such as 0.4165 ns is kept exactly and no rounding accumulates.
+  function automatic longint clk_edge_fs(longint number);
+    return CLK_START_FS + (number * period_fs + 1) / 2;
+  endfunction
+
   initial begin
+    longint at_fs;
     clk = 1'bx;
-    #1.0;
+    #(real'(CLK_START_FS) / FS_PER_NS);
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
+    at_fs = CLK_START_FS;
+    for (longint number = 1; ; number++) begin
+      #(real'(clk_edge_fs(number) - at_fs) / FS_PER_NS);
+      at_fs = clk_edge_fs(number);
+      clk = ~clk;
+    end
   end
 
   initial begin
@@ -141,7 +173,7 @@ module xprop_tb;
         repeat (RING_IDLE_CYCLES) @(posedge ring_clk);
       end
       begin
-        #(CORE_RESET_CYCLES * CLK_PERIOD);
+        #(real'(core_reset_cycles * period_fs) / FS_PER_NS);
         rst_n = 1'b1;
         core_checked = 1'b1;
         repeat (CORE_IDLE_CYCLES) @(posedge clk);
