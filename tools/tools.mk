@@ -77,5 +77,8 @@ endef
 # Proofs of the surviving mutants
 include tools/mutants.mk
 
+# Equivalence of two RTL sources
+include tools/rtl_equal.mk
+
 # ECO stages
 include tools/eco.mk
