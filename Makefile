@@ -238,20 +238,20 @@ view_guard = $(PYTHON) flow/lib/view_guard.py --level $(1) --band $(VIEW_GUARD_$
 # $(call extraction,LEVEL,FOLDER)
 define extraction
 	@mkdir -p $(2)/logs
-	signoff run signoff/$(1).toml --only parasitics --out $(2)/extraction -j $(THREADS) > $(2)/logs/extraction.log 2>&1; \
+	signoff run signoff/$(1)$(GRADE_SUFFIX).toml --only parasitics --out $(2)/extraction -j $(THREADS) > $(2)/logs/extraction.log 2>&1; \
 	    grep -q "^PASS  parasitics" $(2)/logs/extraction.log || { tail -20 $(2)/logs/extraction.log; exit 1; }
 	@grep -h "^PASS  parasitics" $(2)/logs/extraction.log
 endef
 
 $(PAIR_BUILD)/extraction.sum: FORCE $(PAIR_BUILD)/eco.def
-	$(call content_stamp,signoff/pim_bank_pair.toml signoff/pim_bank_pair.limits.toml $(PAIR_BUILD)/eco.def \
+	$(call content_stamp,signoff/pim_bank_pair$(GRADE_SUFFIX).toml signoff/pim_bank_pair$(GRADE_SUFFIX).limits.toml $(PAIR_BUILD)/eco.def \
 	    $(MACRO_LEFS_LIST),"$(SIGNOFF_VERSION)")
 
 $(PAIR_EXTRACTION) &: $(PAIR_BUILD)/extraction.sum
 	$(call extraction,pim_bank_pair,$(PAIR_BUILD))
 
 $(TOP_BUILD)/extraction.sum: FORCE $(TOP_BUILD)/final.def $(PAIR_VIEWS)
-	$(call content_stamp,signoff/pim_channel.toml signoff/pim_channel.limits.toml $(TOP_BUILD)/final.def \
+	$(call content_stamp,signoff/pim_channel$(GRADE_SUFFIX).toml signoff/pim_channel$(GRADE_SUFFIX).limits.toml $(TOP_BUILD)/final.def \
 	    $(PARTITION_LEF) $(MACRO_LEFS_LIST),"$(SIGNOFF_VERSION)")
 
 $(TOP_EXTRACTION) &: $(TOP_BUILD)/extraction.sum
@@ -265,25 +265,25 @@ $(TOP_EXTRACTION) &: $(TOP_BUILD)/extraction.sum
 VIEW_SCRIPTS := flow/lib/signoff_view.tcl flow/lib/view_guard.py flow/lib/kit_timing.tcl flow/lib/kit.tcl $(MACRO_LIBS_LIST)
 
 $(PAIR_BUILD)/signoff_views.sum: FORCE $(PAIR_EXTRACTION) $(PAIR_BUILD)/eco.v $(BUILD)/kit/liberty/done
-	$(call content_stamp,$(VIEW_SCRIPTS) constraints/pim_bank_pair.func.sdc $(PAIR_BUILD)/eco.v $(PAIR_EXTRACTION),"$(PNR_VERSION)" \
+	$(call content_stamp,$(VIEW_SCRIPTS) $(PAIR_SDC) $(PAIR_BUILD)/eco.v $(PAIR_EXTRACTION),"$(PNR_VERSION)" \
 	    "$(VIEW_GUARD_pim_bank_pair) $(VIEW_GUARD_REASON_pim_bank_pair)")
 
 $(PAIR_VIEWS) &: $(PAIR_BUILD)/signoff_views.sum
-	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/SS.spef,,,constraints/pim_bank_pair.func.sdc,SS,$(PAIR_BUILD)/views/pim_bank_pair_slow.lib,$(PAIR_BUILD)/logs/signoff_view_slow.log)
-	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/TT.spef,,,constraints/pim_bank_pair.func.sdc,TT,$(PAIR_BUILD)/views/pim_bank_pair_typical.lib,$(PAIR_BUILD)/logs/signoff_view_typical.log)
-	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/FF.spef,,,constraints/pim_bank_pair.func.sdc,FF,$(PAIR_BUILD)/views/pim_bank_pair_fast.lib,$(PAIR_BUILD)/logs/signoff_view_fast.log)
+	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/SS.spef,,,$(PAIR_SDC),SS,$(PAIR_BUILD)/views/pim_bank_pair_slow.lib,$(PAIR_BUILD)/logs/signoff_view_slow.log)
+	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/TT.spef,,,$(PAIR_SDC),TT,$(PAIR_BUILD)/views/pim_bank_pair_typical.lib,$(PAIR_BUILD)/logs/signoff_view_typical.log)
+	$(call signoff_view,pim_bank_pair,$(PAIR_BUILD)/eco.v,$(PAIR_BUILD)/extraction/parasitics/FF.spef,,,$(PAIR_SDC),FF,$(PAIR_BUILD)/views/pim_bank_pair_fast.lib,$(PAIR_BUILD)/logs/signoff_view_fast.log)
 	$(call view_guard,pim_bank_pair,$(PAIR_BUILD))
 
 $(TOP_BUILD)/signoff_views.sum: FORCE $(TOP_EXTRACTION) $(PAIR_EXTRACTION) $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v \
     $(BUILD)/kit/liberty/done
-	$(call content_stamp,$(VIEW_SCRIPTS) constraints/pim_channel.func.sdc $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v \
+	$(call content_stamp,$(VIEW_SCRIPTS) $(TOP_SDC) $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v \
 	    $(TOP_EXTRACTION) $(PAIR_EXTRACTION),"$(PNR_VERSION)" "$(VIEW_GUARD_pim_channel) $(VIEW_GUARD_REASON_pim_channel)")
 
 top_view_netlists := $(TOP_BUILD)/final.v $(PAIR_BUILD)/eco.v
 $(TOP_LIBS) &: $(TOP_BUILD)/signoff_views.sum
-	$(call signoff_view,pim_channel,$(top_view_netlists),$(TOP_BUILD)/extraction/parasitics/SS.spef,pim_bank_pair,$(PAIR_BUILD)/extraction/parasitics/SS.spef,constraints/pim_channel.func.sdc,SS,$(TOP_BUILD)/views/pim_channel_slow.lib,$(TOP_BUILD)/logs/signoff_view_slow.log)
-	$(call signoff_view,pim_channel,$(top_view_netlists),$(TOP_BUILD)/extraction/parasitics/TT.spef,pim_bank_pair,$(PAIR_BUILD)/extraction/parasitics/TT.spef,constraints/pim_channel.func.sdc,TT,$(TOP_BUILD)/views/pim_channel_typical.lib,$(TOP_BUILD)/logs/signoff_view_typical.log)
-	$(call signoff_view,pim_channel,$(top_view_netlists),$(TOP_BUILD)/extraction/parasitics/FF.spef,pim_bank_pair,$(PAIR_BUILD)/extraction/parasitics/FF.spef,constraints/pim_channel.func.sdc,FF,$(TOP_BUILD)/views/pim_channel_fast.lib,$(TOP_BUILD)/logs/signoff_view_fast.log)
+	$(call signoff_view,pim_channel,$(top_view_netlists),$(TOP_BUILD)/extraction/parasitics/SS.spef,pim_bank_pair,$(PAIR_BUILD)/extraction/parasitics/SS.spef,$(TOP_SDC),SS,$(TOP_BUILD)/views/pim_channel_slow.lib,$(TOP_BUILD)/logs/signoff_view_slow.log)
+	$(call signoff_view,pim_channel,$(top_view_netlists),$(TOP_BUILD)/extraction/parasitics/TT.spef,pim_bank_pair,$(PAIR_BUILD)/extraction/parasitics/TT.spef,$(TOP_SDC),TT,$(TOP_BUILD)/views/pim_channel_typical.lib,$(TOP_BUILD)/logs/signoff_view_typical.log)
+	$(call signoff_view,pim_channel,$(top_view_netlists),$(TOP_BUILD)/extraction/parasitics/FF.spef,pim_bank_pair,$(PAIR_BUILD)/extraction/parasitics/FF.spef,$(TOP_SDC),FF,$(TOP_BUILD)/views/pim_channel_fast.lib,$(TOP_BUILD)/logs/signoff_view_fast.log)
 	$(call view_guard,pim_channel,$(TOP_BUILD))
 
 # The top's abstract, from its final layout
@@ -352,10 +352,10 @@ define standalone_sdc
 endef
 
 # make handoff and make handoff-check give and read back the set of RELEASE: 1.2, the metal fix
-# on the 1.1 top (eco/ringlost.mk), unless RELEASE=1.1 names the ECO's layouts (eco/eco.mk) or
-# RELEASE=1.0.1 the released layouts of 1.0
+# on the 1.1 top (eco/ringlost.mk), unless RELEASE=1.1 names the ECO's layouts (eco/eco.mk),
+# RELEASE=1.0.1 the released layouts of 1.0, or RELEASE=2.0 the 9600 grade (grade/grade.mk)
 RELEASE ?= 1.2
-HANDOFF_RELEASES := 1.0.1 1.1 1.2
+HANDOFF_RELEASES := 1.0.1 1.1 1.2 2.0
 ifeq ($(filter $(RELEASE),$(HANDOFF_RELEASES)),)
 $(error RELEASE=$(RELEASE) has no hand-off set: give one of $(HANDOFF_RELEASES))
 endif
@@ -389,7 +389,7 @@ handoff-check-1.0.1: handoff-set-check
 handoff-set-check: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 	@failed=0; \
 	$(HANDOFF_READ_BACK) --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR) --report $(HANDOFF_CHECK_DIR)/report.txt \
-	    $(foreach level,$(LEVELS),$(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join("--mode $(level) " + mode["name"] + " " + mode["sdc"][0] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(level).toml)) \
+	    $(foreach level,$(LEVELS),$(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join("--mode $(level) " + mode["name"] + " " + mode["sdc"][0] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(call handoff_config,$(level)).toml)) \
 	    $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner)) || failed=1; \
 	$(PYTHON) checks/handoff_bad_inputs.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR)/bad_inputs \
 	    --report $(HANDOFF_CHECK_DIR)/bad_inputs.txt --check $(HANDOFF_READ_BACK) || failed=1; \
@@ -421,19 +421,20 @@ view-accuracy: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 
 # Sign-off of every level
 # Both levels are rebuilt to GDS, partition first, ECOs included, then
-# release 1.1's ECO on those layouts and release 1.2's metal fix on the 1.1
-# top. Each configuration of 1.0, 1.1 and 1.2 gets one whole sign-off run at
-# a time, and the project's own checks run on the routed layouts and final
+# release 1.1's ECO on those layouts, release 1.2's metal fix on the 1.1
+# top, and both levels of release 2.0 from synthesis. Each configuration of
+# 1.0, 1.1, 1.2 and 2.0 gets one whole sign-off run at a time, and the project's own checks run on the routed layouts and final
 # netlists whatever the verdicts were. Only
 # SIGNOFF PASS at every level and a pass of every check sign the design off.
 # While the wiring is tested, SIGNOFF_ONLY narrows the runs to some groups,
 # SIGNOFF_BUILD= leaves the layouts as they stand and SIGNOFF_DIR moves the
 # runs' outputs.
 SIGNOFF_BUILD ?= final-pim_bank_pair signoff-views-pim_bank_pair final-pim_channel \
-    eco-pim_bank_pair eco-signoff-views-pim_bank_pair eco-pim_channel lost-pim_channel
-SIGNOFF_CONFIGS ?= $(LEVELS) $(foreach level,$(LEVELS),$(level)_relu) pim_channel_ringlost
+    eco-pim_bank_pair eco-signoff-views-pim_bank_pair eco-pim_channel lost-pim_channel layouts-9600
+SIGNOFF_CONFIGS ?= $(LEVELS) $(foreach level,$(LEVELS),$(level)_relu) pim_channel_ringlost \
+    $(foreach level,$(LEVELS),$(level)_9600)
 SIGNOFF_ONLY ?=
-SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing eco-checks lost-checks
+SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing eco-checks lost-checks checks-9600
 SIGNOFF_CHECK_INPUTS := CHECK_PARTITION_DEF=$(PAIR_BUILD)/eco.def CHECK_TOP_DEF=$(TOP_BUILD)/final.def \
     CHECK_PARTITION_NETLIST=$(PAIR_BUILD)/eco.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v SIGNOFF_DIR=$(SIGNOFF_DIR)
 
@@ -483,7 +484,13 @@ CI_STEPS := $(foreach level,$(LEVELS),ci-bench-$(level)) $(foreach level,$(LEVEL
 # Release 1.2's steps read only their own patched copy and write only their own folders, so they
 # run in their order beside the others from the start, on cores that those leave idle. CI fails
 # if either chain fails.
-CI_BESIDE := lost-src ci-bench-pim_channel_ringlost ci-bench-sweep ci-mutants-pim_channel_ringlost
+# Release 2.0's steps follow them in the same chain: its sources, bench, coverage and mutants, then
+# its partition's synthesis, placement, gate and equivalence and both levels' early runs, each a
+# step of the flow with GRADE=9600 in its own CI folder.
+CI_9600 := grade-src-9600 $(foreach level,$(LEVELS),ci-bench-$(level)_9600) \
+    $(foreach level,$(LEVELS),ci-mutants-$(level)_9600) \
+    $(addprefix ci-9600-,synth-$(PAIR) place-$(PAIR) gate-$(PAIR) equiv-$(PAIR) early-$(PAIR) synth-pim_channel early-pim_channel)
+CI_BESIDE := lost-src ci-bench-pim_channel_ringlost ci-bench-sweep ci-mutants-pim_channel_ringlost $(CI_9600)
 CI_BESIDE_THREADS ?= 6
 
 ci:
@@ -537,6 +544,11 @@ $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level)_relu)))
 # Release 1.2's, on the copy that lost-src makes; its partition is 1.1's
 $(eval $(call ci_level,pim_channel_ringlost))
 
+# Release 2.0's, on the grade's copy, and its layout steps in the grade's own folders
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level)_9600)))
+ci-9600-%:
+	$(MAKE) --no-print-directory GRADE=9600 CI_BUILD=$(CI_BUILD)/9600 ci-$*
+
 ci-place-$(PAIR): $(PAIR_BUILD)/placed.odb $(PAIR_BUILD)/placed.def $(PAIR_BUILD)/placed.v
 
 ci-gate-$(PAIR): $(PAIR_BUILD)/placed.odb
@@ -547,10 +559,10 @@ ci-equiv-$(PAIR): $(PAIR_BUILD)/placed.odb
 	$(call prove_equal,$(PAIR),$(call synth_files,$(PAIR)),$(strip $(SLOW_LIBS) $(macro_libs)),$(CI_BUILD)/equiv/$(PAIR)_placed.v,$(PAIR_BUILD)/synth/stages,$(CI_BUILD)/equiv/$(PAIR),,$(PAIR_SCAN_OUTPUTS))
 
 ci-early-$(PAIR): $(PAIR_BUILD)/placed.def
-	signoff run signoff/$(PAIR).toml --early $< --out $(CI_BUILD)/$(PAIR).early -j $(THREADS)
+	signoff run $(PAIR_CONFIG) --early $< --out $(CI_BUILD)/$(PAIR).early -j $(THREADS)
 
-ci-early-pim_channel: $(BUILD)/pim_channel/synth.v
-	signoff run signoff/pim_channel.toml --early $< --out $(CI_BUILD)/pim_channel.early -j $(THREADS)
+ci-early-pim_channel: $(GRADE_BUILD)/pim_channel/synth.v
+	signoff run signoff/pim_channel$(GRADE_SUFFIX).toml --early $< --out $(CI_BUILD)/pim_channel.early -j $(THREADS)
 
 # The top's floorplan needs the partition's routed views, so CI checks the partition's alone
 ci-floorplan-$(PAIR): $(PAIR_BUILD)/placed.def check-floorplan-partition
