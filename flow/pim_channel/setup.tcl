@@ -245,6 +245,12 @@ foreach flavor {R L} {
 
 # The 9600 grade at 0.833 ns (design plan, Release 2.0)
 if {$grade eq "9600"} {
+    # The macros draw an eighth more at 0.833 ns, which takes the top's drop over its 2.5% share
+    # with 1.6 um straps on M8 and M9. Straps at the layers' widest, 2.0 um, at the same pitch keep
+    # the bump sites.
+    set m8_width 2.0
+    set m9_width 2.0
+
     # Spares of release 1.1's kinds and count, beside the logic that a metal fix would touch,
     # and none along the strip's far legs where release 1.2 found no use for them
     set spare_groups 19
