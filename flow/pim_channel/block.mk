@@ -6,8 +6,12 @@ TOP_FLOW := flow/pim_channel
 TOP_SETTINGS := $(TOP_FLOW)/setup.tcl flow/lib/kit.tcl flow/lib/rc.tcl flow/lib/report.tcl $(PNR_TOP_SETTINGS)
 TOP_SCAN := $(TOP_FLOW)/scan.tcl flow/lib/scan.tcl
 PARTITION_LEF ?= $(GRADE_BUILD)/pim_bank_pair/pim_bank_pair.lef
-PARTITION_LIB ?= $(GRADE_BUILD)/pim_bank_pair/pim_bank_pair_slow.lib
-PARTITION_LIBS := $(foreach role,slow typical fast,$(GRADE_BUILD)/pim_bank_pair/pim_bank_pair_$(role).lib)
+# The 1,066 MHz grade's top was built with the partition's layout views, the 9600 grade's with its
+# sign-off views and their guard band (setup.tcl), as sign-off times the partitions
+PARTITION_VIEWS := $(GRADE_BUILD)/pim_bank_pair$(if $(GRADE),/views)
+PARTITION_LIB ?= $(PARTITION_VIEWS)/pim_bank_pair_slow.lib
+PARTITION_LIBS := $(foreach role,slow typical fast,$(PARTITION_VIEWS)/pim_bank_pair_$(role).lib)
+TOP_SDC_MORE := $(if $(GRADE),constraints/pim_channel$(GRADE_SUFFIX).views.sdc $(PARTITION_VIEWS)/pim_bank_pair_view_guard.sdc)
 OPENROAD ?= openroad
 
 # Stage inputs, by content
@@ -24,19 +28,19 @@ $(TOP_BUILD)/pdn.sum: FORCE $(TOP_BUILD)/pins.odb
 $(TOP_BUILD)/placed.sum: FORCE $(TOP_BUILD)/pdn.odb
 	$(call content_stamp,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/readout_chain.tcl $(TOP_FLOW)/guides.tcl flow/lib/spares.tcl \
 	    $(TOP_FLOW)/reports.tcl $(TOP_SCAN) $(TOP_SETTINGS) $(TOP_BUILD)/pdn.odb \
-	    $(TOP_SDC),"$(PNR_VERSION)")
+	    $(TOP_SDC) $(TOP_SDC_MORE),"$(PNR_VERSION)")
 
 $(TOP_BUILD)/clock.sum: FORCE $(TOP_BUILD)/placed.odb $(PARTITION_LIBS)
 	$(call content_stamp,$(TOP_FLOW)/clock.tcl $(TOP_FLOW)/reports.tcl $(TOP_SETTINGS) $(TOP_BUILD)/placed.odb \
-	    $(PARTITION_LIBS) $(TOP_SDC),"$(PNR_VERSION)")
+	    $(PARTITION_LIBS) $(TOP_SDC) $(TOP_SDC_MORE),"$(PNR_VERSION)")
 
 $(TOP_BUILD)/routed.sum: FORCE $(TOP_BUILD)/clock.odb
 	$(call content_stamp,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/reports.tcl $(TOP_SETTINGS) $(TOP_BUILD)/clock.odb \
-	    $(TOP_SDC),"$(PNR_VERSION)")
+	    $(TOP_SDC) $(TOP_SDC_MORE),"$(PNR_VERSION)")
 
 $(TOP_BUILD)/eco.sum: FORCE $(TOP_BUILD)/routed.odb
 	$(call content_stamp,$(TOP_FLOW)/eco.tcl $(TOP_FLOW)/reports.tcl $(TOP_SETTINGS) $(TOP_BUILD)/routed.odb \
-	    $(TOP_SDC),"$(PNR_VERSION)")
+	    $(TOP_SDC) $(TOP_SDC_MORE),"$(PNR_VERSION)")
 
 # Stages
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sum

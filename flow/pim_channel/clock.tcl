@@ -7,6 +7,9 @@ read_corner_views
 read_db [file join $build_dir placed.odb]
 tool_settings
 read_sdc $sdc_file
+foreach sdc $sdc_more {
+    read_sdc $sdc
+}
 set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -69,6 +72,9 @@ report_top_clock balanced $clock_slew_limit
 # constraints are read again once the tree stands.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+foreach sdc $sdc_more {
+    read_sdc $sdc
+}
 constrain_partition_legs
 estimate_parasitics -placement
 

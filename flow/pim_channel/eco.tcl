@@ -8,6 +8,9 @@ read_db [file join $build_dir routed.odb]
 tool_settings
 set ::clock_tree_built 1
 read_sdc $sdc_file
+foreach sdc $sdc_more {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 set_wire_values
 set_dont_use $dont_use
@@ -49,8 +52,12 @@ proc bank_port_slack {index inst} {
         lappend write "bank_wb_data\[$bit\]"
     }
     set write [get_ports $write]
-    return [tcl::mathfunc::min [worst_slack_at to max $read] [worst_slack_at to min $read] \
+    set slacks [list [worst_slack_at to max $read] [worst_slack_at to min $read] \
         [worst_slack_at to max $write] [worst_slack_at to min $write]]
+    foreach pattern $::eco_clock_setup_inputs {
+        lappend slacks [worst_slack_at to max [get_pins -of_objects [get_cells [$inst getName]] -filter "name =~ $pattern"]]
+    }
+    return [tcl::mathfunc::min {*}$slacks]
 }
 
 # Tries each cell on each buffer in turn; leaves the best set and returns its slack

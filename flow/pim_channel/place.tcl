@@ -10,6 +10,9 @@ read_views
 read_db [file join $build_dir pdn.odb]
 tool_settings
 read_sdc $sdc_file
+foreach sdc $sdc_more {
+    read_sdc $sdc
+}
 set_wire_values
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -8,6 +8,9 @@ read_db [file join $build_dir clock.odb]
 tool_settings
 set ::clock_tree_built 1
 read_sdc $sdc_file
+foreach sdc $sdc_more {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 set_wire_values
 set_dont_use $dont_use

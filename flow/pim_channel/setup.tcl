@@ -29,6 +29,8 @@ set partition_libs [dict create slow $partition_lib \
     fast [file join [file dirname $partition_lib] pim_bank_pair_fast.lib]]
 set netlist [file join $build_dir synth.v]
 set sdc_file [file join $root_dir constraints pim_channel$grade_suffix.func.sdc]
+# Constraints read after the mode's own, where the grade reads the partition's sign-off views
+set sdc_more {}
 file mkdir [file join $build_dir reports]
 
 # Pinned, because the tools repeat a result exactly only at one thread count
@@ -226,6 +228,8 @@ set clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set eco_clock_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
     BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set eco_clock_delay_pairs {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# Partition inputs whose setup the choice weighs beside the bank ports
+set eco_clock_setup_inputs {}
 set setup_margin 15
 set hold_margin 10
 
@@ -250,6 +254,16 @@ if {$grade eq "9600"} {
     # the bump sites.
     set m8_width 2.0
     set m9_width 2.0
+
+    # The partitions are timed by their sign-off views with the views' guard band, as sign-off
+    # times them. With the layout views and no band, the first 2.0 layout read scan_in[1] into
+    # partition 0 10 ps better than sign-off, which failed it by 2.8 ps.
+    lappend sdc_more [file join $root_dir constraints pim_channel_9600.views.sdc]
+
+    # The chain inputs in func carry the command port's 470 ps, which leaves partition 0's
+    # scan_in only a few ps once its clock pin is early, so each partition's delay buffer is
+    # chosen for them too
+    set eco_clock_setup_inputs {scan_in*}
 
     # Spares of release 1.1's kinds and count, beside the logic that a metal fix would touch,
     # and none along the strip's far legs where release 1.2 found no use for them
