@@ -93,7 +93,7 @@ fails = "bench:run/test=opwrite,seed=1"
 
 [[fault]]
 patch = "build/9600/faults/fault_slice_swap.patch"
-fails = "bench:run/test=readout,seed=1"
+fails = "bench:run/test=readout,relu_data,seed=1"
 
 [[fault]]
 patch = "build/9600/faults/fault_ring_take_in_reset.patch"

@@ -87,7 +87,7 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.def $(TOP_FLOW)/picture.tcl
 # The README's picture of the final top, made from the same script
 readme-picture: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 	BUILD_DIR=$(abspath $(TOP_BUILD)) KIT_DIR=$(abspath $(BUILD)/kit) PARTITION_LEF=$(abspath $(PARTITION_LEF)) \
-	    PICTURE_STAGE=final PICTURE_WIDTH=1400 PICTURE_OUT=$(abspath doc/images/pim_channel_layout.png) QT_QPA_PLATFORM=offscreen \
+	    PICTURE_STAGE=final PICTURE_WIDTH=1400 PICTURE_OUT=$(abspath doc/images/pim_channel$(GRADE_SUFFIX)_layout.png) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/logs/picture_readme.log; exit 1; }
 
