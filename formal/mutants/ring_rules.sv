@@ -1,7 +1,10 @@
 // Clocks and resets of pim_channel as the interface specification gives
 // them, around the miter of the golden and the mutated ring path, and the
 // comparison with its helper invariants
-module ring_rules (
+module ring_rules #(
+  parameter CLK_PERIOD_PS = 938,
+  parameter RING_PERIOD_PS = 10000
+) (
   input clk,
   input ring_clk,
   input rst_n,
@@ -78,9 +81,25 @@ module ring_rules (
     .\gate.u_ring_target.read_data                   (mutant_read_data)
   );
 
-  // One step is half a clk period, 0.469 ns. A ring_clk level lasts 10 or 11
-  // steps (4.69 to 5.16 ns against 5 ns), in any order, so ring_clk has any
-  // phase and may drift against clk.
+  // One step is half a clk period. A ring_clk level lasts RING_LEVEL_STEPS
+  // or one step more, in any order, so ring_clk has any phase and may drift
+  // against clk. At 0.938 ns that is 10 or 11 steps of 0.469 ns (4.69 to
+  // 5.16 ns against 5 ns), and at 0.833 ns 12 or 13 steps of 0.4165 ns
+  // (5.00 to 5.41 ns).
+  localparam [4:0] RING_LEVEL_STEPS = RING_PERIOD_PS / CLK_PERIOD_PS;
+
+  // Reset minimums in steps, rounded down. The 40 ns of four ring_clk
+  // periods give 85 steps at 0.938 ns and 96 at 0.833 ns, and rst_n also
+  // needs 48 clk cycles (96 steps).
+  localparam RING_RESET_LIMIT = 8 * RING_PERIOD_PS / CLK_PERIOD_PS;
+  localparam CORE_RESET_LIMIT = RING_RESET_LIMIT > 96 ? RING_RESET_LIMIT : 96;
+  localparam [6:0] RING_RESET_STEPS = RING_RESET_LIMIT;
+  localparam [6:0] CORE_RESET_STEPS = CORE_RESET_LIMIT;
+
+  if (RING_PERIOD_PS / CLK_PERIOD_PS > 30 || CORE_RESET_LIMIT > 127) begin : period_check
+    $error("ring_rules: clk period too short for the step counters");
+  end
+
   reg       clk_past;
   reg       ring_clk_past;
   reg       rst_n_past;
@@ -99,8 +118,8 @@ module ring_rules (
     rst_n_past <= rst_n;
     ring_rst_n_past <= ring_rst_n;
     ring_level_steps <= (ring_clk != ring_clk_past) ? 5'd1 : ring_level_steps + 5'd1;
-    rst_low_steps <= rst_n ? 7'd0 : (rst_low_steps == 7'd96 ? 7'd96 : rst_low_steps + 7'd1);
-    ring_rst_low_steps <= ring_rst_n ? 7'd0 : (ring_rst_low_steps == 7'd96 ? 7'd96 : ring_rst_low_steps + 7'd1);
+    rst_low_steps <= rst_n ? 7'd0 : (rst_low_steps == CORE_RESET_STEPS ? CORE_RESET_STEPS : rst_low_steps + 7'd1);
+    ring_rst_low_steps <= ring_rst_n ? 7'd0 : (ring_rst_low_steps == CORE_RESET_STEPS ? CORE_RESET_STEPS : ring_rst_low_steps + 7'd1);
     if (!power_up && clk && !clk_past && !golden_core_rst_n) begin
       core_reset_seen <= 1'b1;
     end
@@ -113,26 +132,25 @@ module ring_rules (
   always @* begin
     assume (clk != clk_past);
     if (power_up) begin
-      assume (ring_level_steps >= 5'd1 && ring_level_steps <= 5'd10);
+      assume (ring_level_steps >= 5'd1 && ring_level_steps <= RING_LEVEL_STEPS);
     end else if (ring_clk != ring_clk_past) begin
-      assume (ring_level_steps >= 5'd10);
+      assume (ring_level_steps >= RING_LEVEL_STEPS);
     end else begin
-      assume (ring_level_steps <= 5'd10);
+      assume (ring_level_steps <= RING_LEVEL_STEPS);
     end
   end
 
-  // Both resets are asserted at power-up. rst_n stays low for at least 48
-  // clk cycles (96 steps, 45 ns), ring_rst_n for at least 4 ring_clk cycles
-  // (85 steps, 39.9 ns), at power-up and at every later assertion.
+  // Both resets are asserted at power-up and stay low for at least their
+  // minimum, at power-up and at every later assertion.
   always @* begin
     if (power_up) begin
       assume (!rst_n && !ring_rst_n);
     end
     if (rst_n && !rst_n_past) begin
-      assume (rst_low_steps >= 7'd96);
+      assume (rst_low_steps >= CORE_RESET_STEPS);
     end
     if (ring_rst_n && !ring_rst_n_past) begin
-      assume (ring_rst_low_steps >= 7'd85);
+      assume (ring_rst_low_steps >= RING_RESET_STEPS);
     end
   end
 
