@@ -551,8 +551,10 @@ ci-9600-%:
 
 ci-place-$(PAIR): $(PAIR_BUILD)/placed.odb $(PAIR_BUILD)/placed.def $(PAIR_BUILD)/placed.v
 
+# The grade's spare flops, placed with the partition, have their clocks tied low
+ci-gate-$(PAIR): export GATE_UNCLOCKED = $(if $(GRADE),spare_*_ff*)
 ci-gate-$(PAIR): $(PAIR_BUILD)/placed.odb
-	$(call placement_gate,$<,$(call sdc_modes,$(PAIR)),$(BUILD)/kit,$(CI_BUILD)/gate/$(PAIR).rpt)
+	$(call placement_gate,$<,$(call sdc_modes,$(PAIR)$(GRADE_SUFFIX)),$(BUILD)/kit,$(CI_BUILD)/gate/$(PAIR).rpt)
 
 ci-equiv-$(PAIR): $(PAIR_BUILD)/placed.odb
 	$(call equiv_netlist,$<,$(PAIR_SCAN_OUTPUTS),$(CI_BUILD)/equiv/$(PAIR)_placed.v)

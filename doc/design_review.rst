@@ -276,7 +276,7 @@ simulator that ``tools/`` names (testbench notes, *Clocks at any period*).
      - The bench counted times in 0.938 ns cycles. Its core reset of 48 cycles is 40.0 ns at 0.833 ns and 39.8 ns at 0.830 ns, under the four ``ring_clk`` periods that the specification says it covers, and ``ring_xfer_reset`` stepped every cycle only up to offset 40, where the acknowledge arrives at 0.938 ns and not at 0.833 ns
      - high
      - The interface specification gives the core reset minimum as 40 ns and 48 cycles, whichever is longer, with what the ring stop needs. The bench derives every reset length, sweep bound and step from the period: ``reset_min`` resets at that minimum at every period, and ``ring_xfer_reset`` steps every cycle from 15 to 45 ns after the request
-     - ``reset_min``, ``core_reset``, ``ring_xfer_reset`` and the ``FEATURES`` sweep of ``relu_regs`` in ``make bench-sweep``. The survivors' proofs still model the 0.938 ns clock and are run again for the speed grade at its own ratio
+     - ``reset_min``, ``core_reset``, ``ring_xfer_reset`` and the ``FEATURES`` sweep of ``relu_regs`` in ``make bench-sweep``. The survivors' proofs take both periods from the design, and ``make prove-mutants-9600`` runs them on the 2.0 copy at 0.833 ns against 10 ns; the four-state reset check holds the reset for the minimum at its period (``make check-xprop`` with ``CHECK_XPROP_PERIOD=0.833`` in ``make checks-9600``)
 
 ``make bench-sweep`` at ``a276a96`` passed all 1,344 cases in both
 simulators (top run record 19). On the way it found one check of the
@@ -284,3 +284,35 @@ reference model that was stricter than the specification, a refusal that a
 passing frame delays, which the model now allows. The bench's 0.938 ns
 stimulus stays as it was in every run but ``core_reset`` and
 ``ring_xfer_reset``, whose derived waits and steps changed it.
+
+Release 2.0
+-----------
+
+The other three cases of the same reading concern the grade itself, and
+each was folded into its plan (*Design plan*, section *Release 2.0: the 9600
+speed grade*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-3
+     - The plan read partition run record 09's +74 ps as a gain, but it is the holding row's estimated slack with the mask taken from the sum's sign, which is still -30.7 ps at 0.833 ns. It left out the top's ``scan_in`` in ``func`` (+97.2 ps, so -7.8 ps at 0.833 ns), and the bank read inputs that it would speed up carry flat timing's worst hold (+4.8 ps at FF). SLVT, the main lever, was kept out of synthesis and of every repair by the flow's don't-use list
+     - high
+     - The plan's 2.0 section lists each shortfall at 0.833 ns by class of path, with its 1.x figure and the lever for it. SLVT is admitted only on the cells where the plan puts it (the accumulators, the requantizer and the top's legs), within 32% of each level's cells. The bank read inputs stay out of SLVT and are bounded by hold at FF. A target that three well-founded attempts miss is listed with its best figure and cause
+     - The 2.0 trial to placement (partition run record 11, top run record 21); the sign-off runs of ``pim_bank_pair_9600`` and ``pim_channel_9600``; ``make checks-9600``, with flat timing at SS and FF in both modes on the 2.0 layouts and the SLVT share of each level measured by the floorplan check (``checks/floorplan.py``, ``make check-floorplan``)
+   * - SG-4
+     - The plan let open items stand in ``tb/pending`` once the bench is locked. A project list there must stay within the locked list, and the list that the project's records and README name is ``signoff/pending``
+     - medium
+     - Open items stay in ``signoff/pending``. The locked ``tb/pending`` holds the single row ``*``, and the project has no ``tb/pending`` of its own
+     - The sign-off command's lock check (``signoff run --only lock``)
+   * - SG-5
+     - Release 1.2's chain table is fixed in the specification (chain 9 of 1,048 flops and inverted, with ``spare_9_ff8`` ahead of ``u_register_file.err[3]``). A rebuild stitches the chains again by placement, so ``scan_out`` in ``shift`` no longer matches 1.2 and the die's scan patterns change. That contradicted the plan's "cycle for cycle at every port" and "no change for the die but timing and power"
+     - medium
+     - The function is 1.2's in ``func``. The chains keep their number and their scan ports, *Interface specification* gives the 2.0 chain table, and *Integration notes* say that the die's scan patterns are generated again for 2.0
+     - ``make check-scan`` in ``make checks-9600`` (scan shift through every chain of the 2.0 layouts); the ``[frozen]`` check of ``pim_channel_9600`` against the 1.2 top layout (pins, pin order and outline)

@@ -80,3 +80,17 @@ pim_channel-ringlost,setup_slack_ns,0.025308
 pim_channel-ringlost,synth_cells,5049
 pim_channel-ringlost,timed_endpoints,20022
 pim_channel-ringlost,wire_length_um,445191
+pim_channel_9600,bench_columns_per_cycle,1
+pim_channel_9600,cell_area_um2,2037.8
+pim_channel_9600,core_area_um2,104641
+pim_channel_9600,die_area_um2,106590
+pim_channel_9600,excepted_endpoints,776
+pim_channel_9600,exceptions,14
+pim_channel_9600,hold_slack_ns,0.009477
+pim_channel_9600,max_delays_ns,0.833
+pim_channel_9600,period_ns,0.833
+pim_channel_9600,power_mw,297.685
+pim_channel_9600,setup_slack_ns,0.019779
+pim_channel_9600,synth_cells,5035
+pim_channel_9600,timed_endpoints,20022
+pim_channel_9600,wire_length_um,443480

@@ -6,6 +6,8 @@ set kit_dir $::env(KIT_DIR)
 set database $::env(GATE_DB)
 set modes $::env(GATE_MODES)
 set report_path $::env(GATE_REPORT)
+# Registers that may stand unclocked, such as spare flops with a tied clock, as instance patterns
+set unclocked_allowed [expr {[info exists ::env(GATE_UNCLOCKED)] ? $::env(GATE_UNCLOCKED) : ""}]
 set power_net VDD
 set ground_net VSS
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -65,13 +67,39 @@ foreach mode $read_modes {
     with_output_to_variable text {check_setup -verbose}
     set lines [split [string trim $text] "\n"]
     set shown 0
+    set warnings {}
     foreach line $lines {
         if {[regexp -nocase {^(\[)?warning} $line]} {
-            fault "$mode: [string trim $line]"
-            set shown 0
-        } elseif {[string trim $line] ne "" && $shown < 10} {
-            note "      [string trim $line]"
-            incr shown
+            lappend warnings [list [string trim $line] {}]
+        } elseif {[string trim $line] ne "" && [llength $warnings]} {
+            set last [lindex $warnings end]
+            lset warnings end [list [lindex $last 0] [concat [lindex $last 1] [list [string trim $line]]]]
+        }
+    }
+    foreach warning $warnings {
+        lassign $warning line pins
+        # Unclocked pins pass only when every one of them belongs to an allowed register
+        set allowed [expr {[regexp {unclocked register/latch pins} $line] && [llength $pins]
+            && [llength $unclocked_allowed]}]
+        foreach pin $pins {
+            set inst [file dirname $pin]
+            set matched 0
+            foreach pattern $unclocked_allowed {
+                if {[string match $pattern $inst]} {
+                    set matched 1
+                }
+            }
+            if {!$matched} {
+                set allowed 0
+            }
+        }
+        if {$allowed} {
+            note "$mode: [llength $pins] unclocked register pins, all of registers allowed unclocked ($unclocked_allowed)"
+            continue
+        }
+        fault "$mode: $line"
+        foreach pin [lrange $pins 0 9] {
+            note "      $pin"
         }
     }
     note "$mode: constraints checked"
