@@ -269,6 +269,13 @@ Release 1.2 changes only top chain 9, which gains the spare flop that holds
 ``RING_LOST`` (``spare_9_ff8``, just ahead of ``u_register_file.err[3]``):
 1,048 flops, inverted. Every other chain is as in 1.1.
 
+Release 2.0 has the same chains as 1.2 in number and threading, four in each
+partition and eleven at the top, on the same scan ports. Placement stitches
+them again, so their lengths, inversions and order change (*Interface
+specification*, section *Scan chains of release 2.0*). The die's scan
+patterns must be generated again for 2.0, because patterns made for 1.2 do
+not apply to it.
+
 Power
 -----
 
@@ -363,3 +370,184 @@ included. For the die:
 The timing views of the top are written again from the 1.2 layout, with the
 1.1 partition's views. ``make handoff`` builds the 1.2 set and ``make
 handoff-check`` reads it back.
+
+Release 2.0: the 9600 speed grade
+---------------------------------
+
+Release 2.0 is the 9600 speed grade of the block, for a die on an
+LPDDR5X-9600 channel (*Design plan*, section *Release 2.0: the 9600 speed
+grade*). It does what release 1.2 does in the functional mode, cycle for
+cycle, but both levels are built again from synthesis to GDS for the
+shorter period. The top keeps 1.2's outline, pins and pin order, and the
+partition keeps the outline of 1.1, so the part drops into the same place
+on the die, where it differs only in timing, power and the scan chains.
+The 1,066 MHz grade stays as released, and the notes above still apply to
+it.
+
+Clocks, budgets and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 0.833 ns (1,200.5 MHz). ``ring_clk`` and the scan shift
+clock stay at 10 ns, and the two clocks are still asynchronous. The
+external budgets stay in nanoseconds as in 1.x, because the memory strip,
+the global data bus and the command decoder do not get faster with our
+clock: 375 ps on the bank ports, 470 ps on the global data bus and the
+command port, and 5 ns on the ring. The whole 105 ps that the period loses
+comes out of the block's side of each port. The insertion delays under
+*Clocks* and the figures under *View accuracy* were read on the 1.x layouts
+and do not carry over. The 2.0 set has its own views and stand-alone SDCs.
+
+The core reset minimum under *Resets* holds at any period: 40 ns and 48
+``clk`` cycles, whichever is longer. At 0.833 ns the 40 ns bind, so
+``rst_n`` must stay low for at least 49 cycles. ``ring_rst_n`` keeps its
+4 ``ring_clk`` cycles.
+
+The scan chains are stitched again, and the die's scan patterns must be
+generated again for 2.0 (see *Scan*).
+
+Power
+~~~~~
+
+Each active SRAM macro counts as 1.7 mW at 0.833 ns, which is its 1.5 mW
+at 1,066 MHz scaled by the access rate, so the block's power and static
+drop rise by about an eighth. The shares do not change: 2.5% in the top's
+grid and 0.5% in each partition. To keep the top within its share, its M8
+and M9 straps are 2.0 um wide (1.6 um at 1.x) at the 1.x pitch. The mesh is
+fed from the same bump sites as in 1.2, so the die's bumps do not move.
+Static drop and power of the 2.0 layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pim_bank_pair_9600``
+     - ``pim_channel_9600``
+   * - Static drop, VDD and VSS (share)
+     - 0.41% and 0.44% (0.5%)
+     - 2.22% and 2.15% (2.5%)
+   * - Power in the workload, TT
+     - 36.5 mW
+     - 297.7 mW with the eight partitions (1.2: 262.1 mW)
+
+The figures come from the sign-off runs of both configurations at commit
+``b21b449`` (top run record 22). The two drops add to 2.66% of the 3% in
+all.
+
+As at 1.x, these rest on the macros' estimated power and are estimates.
+The pin mapping, read latency and macro placement in *Macro rebanking* hold
+for 2.0 unchanged, and only the macros' power in the IR analysis differs
+(1.7 mW each, as above).
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry the spare groups of 1.1 in kind and count: 37 groups in
+each partition and 19 at the top. Each group holds two NAND2x1, two
+NOR2x1, two INVx2, one AOI22x1, one BUFx4 and one SDFHx1 (all RVT), with a
+TIELOx1 that ties every input, and its cells are named as in 1.1. No spare
+cell is used in 2.0, and the spare flops are on no scan chain.
+
+In each partition 30 groups stand among the lanes and 7 among the control
+logic, the operand buffer and the readout register. At the top the groups
+no longer spread along the north strip and the south margin, where 1.2
+found no use for them. They stand beside the logic that a metal fix would
+touch: the register file, the sequencer, the instruction buffer, the
+aligner and the readout. The table gives each top group's place as the
+place log of the 2.0 top reports it, before legalization puts its cells on
+sites, and the logic that it sits among:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Among the cells of
+   * - 0
+     - 383.55
+     - 61.73
+     - ``u_register_file.*``
+   * - 1
+     - 381.45
+     - 59.79
+     - ``u_sequencer.*``
+   * - 2
+     - 365.93
+     - 57.92
+     - ``u_instr_buffer.*``
+   * - 3
+     - 368.81
+     - 53.81
+     - ``u_instr_buffer.*``
+   * - 4
+     - 370.95
+     - 53.46
+     - ``u_instr_buffer.*``
+   * - 5
+     - 373.29
+     - 53.65
+     - ``u_instr_buffer.*``
+   * - 6
+     - 376.46
+     - 49.22
+     - ``u_instr_buffer.*``
+   * - 7
+     - 380.52
+     - 49.35
+     - ``u_instr_buffer.*``
+   * - 8
+     - 373.21
+     - 12.61
+     - ``u_aligner.*``
+   * - 9
+     - 391.49
+     - 11.06
+     - ``u_aligner.*``
+   * - 10
+     - 357.25
+     - 86.03
+     - ``u_readout.*``
+   * - 11
+     - 363.07
+     - 85.19
+     - ``u_readout.*``
+   * - 12
+     - 368.45
+     - 85.00
+     - ``u_readout.*``
+   * - 13
+     - 373.93
+     - 78.98
+     - ``u_readout.*``
+   * - 14
+     - 381.43
+     - 80.54
+     - ``u_readout.*``
+   * - 15
+     - 388.23
+     - 84.78
+     - ``u_readout.*``
+   * - 16
+     - 393.65
+     - 85.97
+     - ``u_readout.*``
+   * - 17
+     - 399.05
+     - 87.51
+     - ``u_readout.*``
+   * - 18
+     - 404.36
+     - 80.66
+     - ``u_readout.*``
+
+Hand-off
+~~~~~~~~
+
+``make handoff RELEASE=2.0`` builds both levels of the grade and collects
+their views into ``build/9600/handoff``, with a manifest that names the
+commit and the sign-off runs of ``pim_bank_pair_9600`` and
+``pim_channel_9600``. The set holds the same files under the same cell
+names as 1.2's, so a die of the 9600 grade links it in place of the 1.2
+set. ``make handoff-check RELEASE=2.0`` reads it back with the grade's own
+modes, as ``make handoff-check`` does for 1.x (see *Views*), and compares
+the 2.0 views with flat timing against the same bar (*View accuracy*).

@@ -20,6 +20,46 @@ address 0x0C as zero, and have no ``bc_relu``. Release 1.2 adds
 ``ERR.RING_LOST`` and ``FEATURES`` bit 1; everything marked *1.2* is absent
 from release 1.1, which reads ``ERR`` bit 7 as zero and ``FEATURES`` as 0x01.
 
+The 9600 speed grade (release 2.0)
+----------------------------------
+
+Release 2.0 is the 9600 speed grade of the block, for an LPDDR5X-9600
+channel. ``clk`` runs at 0.833 ns (1,200.5 MHz), and ``ring_clk`` and the
+scan shift clock stay at 10 ns. In the functional mode it behaves exactly
+as release 1.2, cycle for cycle and bit for bit at every port, and
+``FEATURES`` reads 0x03. Its ports, pins and pin order are those of release
+1.2, and every functional rule on this page applies to it as written.
+
+The core reset minimum is the rule under *Core reset*, 40 ns and 48 ``clk``
+cycles, whichever is longer, which gives 49 cycles at 0.833 ns.
+
+The port budgets stay in nanoseconds, because the memory strip, the global
+data bus and the command decoder do not get faster with the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+   * - ``bank_rd_data``, ``bank_wb_data``
+     - ``clk``
+     - 375 ps
+   * - ``gdb_*``, ``cmd_*``, and ``scan_in`` and ``scan_out`` 0 to 9 in the functional mode
+     - ``clk``
+     - 470 ps
+   * - ``ring_in_*``, ``ring_out_*``, ``scan_in[10]``, ``scan_out[10]``
+     - ``ring_clk``
+     - 5 ns
+   * - Every port in scan shift
+     - both at 10 ns
+     - 5 ns
+
+The scan chains keep their number and their ports, but placement stitches
+them again, so their lengths, inversions and order change. The chain table
+of release 2.0 is under *Scan chains of release 2.0*, and scan patterns of
+release 1.2 do not apply to it.
+
 Cycle numbering
 ---------------
 
@@ -266,6 +306,66 @@ spare flops, 37 in each partition (``spare_*_ff*``) and at the top those that
 no fix has used, whose inputs are tied (integration notes, *Scan*). In
 release 1.1 the top has 19. In release 1.2 it has 18: ``spare_0_ff8`` to
 ``spare_8_ff8`` and ``spare_10_ff8`` to ``spare_18_ff8``.
+
+Scan chains of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table gives the chains as placement stitched them in the release 2.0
+layouts, with their lengths and the inversion between ``scan_in`` and
+``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Clock
+     - Flops
+     - Inverts
+   * - ``pim_bank_pair``
+     - 0, 1, 2
+     - ``clk``
+     - 938 each
+     - no
+   * - ``pim_bank_pair``
+     - 3
+     - ``clk``
+     - 939
+     - no
+   * - ``pim_channel``
+     - 0, 1, 2, 4, 5, 6
+     - ``clk``
+     - 3,752 each (four partition chains)
+     - no
+   * - ``pim_channel``
+     - 3, 7
+     - ``clk``
+     - 3,756 each (four partition chains)
+     - no
+   * - ``pim_channel``
+     - 8
+     - ``clk``
+     - 1,046
+     - no
+   * - ``pim_channel``
+     - 9
+     - ``clk``
+     - 1,047
+     - no
+   * - ``pim_channel``
+     - 10
+     - ``ring_clk``
+     - 67
+     - no
+
+The ``bc_relu`` input register is on partition chain 3, so top chains 3 and
+7, which each thread chain 3 of four partitions, hold four flops more than
+the other partition chains. ``make check-scan`` traced these chains in the
+2.0 layouts and shifted through every one of them.
+
+The reset synchronizers, the first stage of each ring crossing synchronizer
+and the spare flops (``spare_*_ff*``, 37 in each partition and 19 at the
+top) are on no chain.
 
 ``pim_bank_pair``
 ~~~~~~~~~~~~~~~~~
@@ -922,7 +1022,10 @@ is refused.
 A core reset during a transfer ends it with a response that is either
 refused, or carries the whole word read before the reset. It is refused
 when the reset reaches the stop before the acknowledge has been seen, and
-then leaves 5 to 7 ring cycles after the request. A ring reset
+the refusal then leaves 5 to 7 ring cycles after the request. As for every
+other response, a forwarded frame that must leave in the same ring cycle
+goes first, and each forwarded frame that leaves within that window moves
+its end one ring cycle later. A ring reset
 during a transfer abandons it without a response. ``ring_out_valid`` is 0
 whenever no frame leaves.
 

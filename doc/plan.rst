@@ -749,3 +749,284 @@ assignment counts. Its equivalence checks compare the fix's netlist with the
 patched synthesis and with the patched RTL. The project's own checks run on
 the 1.2 layouts (``make lost-checks``), and ``make lost-masks`` compares the
 1.1 and 1.2 layouts layer by layer for the masks that changed.
+
+Release 2.0: the 9600 speed grade
+---------------------------------
+
+A device for LPDDR5X-9600 runs its channel's columns at 600 MHz, so its PIM
+unit needs a core clock of 1,200 MHz. Release 2.0 is that speed grade of the
+block: release 1.2's function with ``clk`` at 0.833 ns (1,200.5 MHz), built
+again from synthesis to GDS at both levels. Its sign-off configurations are
+``pim_bank_pair_9600`` and ``pim_channel_9600``. Both levels keep the
+outlines of 1.2, and the top keeps 1.2's pins and pin order, so the die sees
+the new part differ only in timing, power and the scan chains. A
+``[frozen]`` check holds the top to the 1.2 top layout (pins, pin order and
+outline) and the partition to the 1.1 partition layout (outline). The
+partition's pins may move where the top's floorplan allows. Releases 1.0 to
+1.2 stay as released and rebuild byte for byte.
+
+The flow is the same flow with the grade as a setting. ``make GRADE=9600``
+with any target runs the same steps on the grade's designs and constraints,
+and builds in ``build/9600``. The grade's RTL is a patched copy that ``make
+grade-src-9600`` makes: ``rtl/`` with the patches of 1.1 and 1.2, then
+``grade/9600/rtl.patch``. Each hunk of that patch names the path that it
+fixes, and none changes a cycle at a port. The bench is release 1.2's as
+locked, which is ``tb/pim_channel_tb.sv`` and ``tb/pim_model.sv`` with
+``eco/bench.patch`` and ``eco/ringlost/bench.patch`` and no other patch. It
+derives every time that it counts from the period, so at 0.833 ns it holds
+the core reset for 49 cycles, where the 40 ns bind.
+
+Budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~
+
+The memory strip, the global data bus and the command decoder do not get
+faster with our clock, so the external delays stay in nanoseconds: 375 ps
+on the bank ports, 470 ps on the bus and command port and 5 ns on the ring.
+All of the 105 ps that the period loses therefore comes out of the block's
+share. The internal share of a bank port falls from 563 to 458 ps (833 -
+375), and that of the bus and command port from 468 to 363 ps (833 - 470).
+
+The partition's budgets are split as before. ``rd_`` and ``wb_`` keep
+410 ps, the block's 375 ps and the short wire to the partition edge. The
+north-edge inputs (``bc_``, ``sel_``, ``rst_n`` and ``scan_in``) take 0.6
+of the period and the outputs (``ro_`` and ``scan_out``) 0.55, so the top
+and the partition both lose in proportion. On the broadcast, for example,
+the top's strip wire goes from 563 to 500 ps and the partition's side from
+375 to 333 ps. Crossings and resets keep a bound of one ``clk`` period,
+833 ps.
+
+In the table, inside is the period less the budget. The 28 ps of setup
+uncertainty comes off it as in *Timing budgets*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside, 0.938 ns
+     - Outside, 0.833 ns
+     - Inside, 0.938 ns
+     - Inside, 0.833 ns
+   * - Bank read and write-back (top)
+     - 375 ps
+     - 375 ps
+     - 563 ps
+     - 458 ps
+   * - Global data bus and command port (top)
+     - 470 ps
+     - 470 ps
+     - 468 ps
+     - 363 ps
+   * - Register ring (top, ``ring_clk`` at 10 ns)
+     - 5 ns
+     - 5 ns
+     - 5 ns
+     - 5 ns
+   * - Partition ``rd_``, ``wb_``
+     - 410 ps
+     - 410 ps
+     - 528 ps
+     - 423 ps
+   * - Partition ``bc_``, ``sel_``, ``rst_n``, ``scan_in``
+     - 563 ps (0.6 of the period)
+     - 500 ps (0.6 of the period)
+     - 375 ps
+     - 333 ps
+   * - Partition ``ro_``, ``scan_out``
+     - 516 ps (0.55 of the period)
+     - 458 ps (0.55 of the period)
+     - 422 ps
+     - 375 ps
+
+Expected shortfalls
+~~~~~~~~~~~~~~~~~~~
+
+Since no external delay scales, every setup slack of the released layouts
+falls by the whole 105 ps at 0.833 ns. Hold does not depend on the period.
+Each class of path, with its figure at 1.x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.x
+     - Source
+     - At 0.833 ns
+   * - Partition holding row through the ReLU mask of 1.1
+     - +47.5 ps
+     - partition run record 09
+     - -57.5 ps
+   * - Same, with the mask taken from the sum's sign (estimate)
+     - +74.3 ps
+     - partition run record 09
+     - -30.7 ps
+   * - Partition accumulators' carry chain
+     - +90.4 ps
+     - partition run record 09
+     - -14.6 ps
+   * - Flat timing across the hierarchy, ``func`` at SS (1.1)
+     - +41.8 ps
+     - top run record 16
+     - -63.2 ps
+   * - Top ``scan_in`` in ``func``, against the command port's budget
+     - +97.2 ps
+     - top run record 12
+     - -7.8 ps
+   * - Top bank read inputs
+     - +107.3 ps
+     - top run record 12
+     - +2.3 ps
+   * - Top global data bus inputs
+     - +111.9 ps
+     - top run record 12
+     - +6.9 ps
+
+The holding row is the worst class. The mask of 1.1 waits for the sign of
+the requantized result, which leaves the saturation last. A mask from the
+sum's sign gives the same holding byte for every input and wins back about
+27 ps, which still leaves the row 30.7 ps short.
+
+Flat timing lost 20 ps from 1.0 to 1.1, and the mask's AND gate on the
+holding-row input took them (top run record 13), so its worst at 0.833 ns is
+the holding row again. The accumulators also read worse in flat timing than
+alone, +61.8 ps in 1.0 (top run record 08) and so -43.2 ps at 0.833 ns.
+Flat timing runs in the layout tool's timer, whose model of gate inputs that
+switch together slows the carry chain's full adders, and sign-off's timer
+has no such model (top run records 06 and 08). The bank and bus inputs stay
+positive, but with almost nothing to spare.
+
+Release 1.2's own worst paths, +25.3 ps at the top and +19.4 ps in flat
+timing, run through the metal fix's x1 spare gates (top run record 17). The
+grade synthesizes that logic from ordinary cells, so those two figures do
+not carry over.
+
+Levers
+~~~~~~
+
+We take the levers in this order, each for the classes named:
+
+1. Latency-neutral RTL, for the holding row at both levels. No pipeline
+   stage can be added on these paths without changing the cycles at the
+   ports. Column to accumulator is at its limit of four cycles, the holding
+   row's load edges and the readout are specified to the cycle, and
+   ``scan_in`` and the bank inputs end at registers just behind their pins.
+   The RTL can only reshape the logic within a cycle. The holding row's hunk
+   takes the ReLU mask from the sum's sign (``relu & accumulator[31]``)
+   instead of the result's, so it no longer waits for the shifter (partition
+   run record 09).
+2. SLVT cells on the accumulators, the requantizer and the top's legs,
+   within 32% of each level's cells, for the carry chain, the 30.7 ps that
+   the holding row still lacks in the shifter and saturation, and the flat
+   paths. Synthesis uses none at 1.x, and the flow's don't-use list keeps
+   them out of every repair, so the grade would admit them on those cells
+   alone. The trial met timing without them (below).
+   The bank read inputs stay out of SLVT. They carry flat timing's worst
+   hold, +4.8 ps at FF in 1.2 (top run record 18), which in 1.1 was a path
+   from ``bank_rd_data`` into a lane's column register (top run record 16).
+   A faster cell there takes hold margin that they do not have, so they are
+   bounded by hold at FF and not sped up.
+3. Placement and repeaters, for the top's ``scan_in`` and the bank and bus
+   inputs, which have only a few picoseconds to find and, on the bank
+   inputs, may not take SLVT. The rebuild places and sizes every level
+   again for the shorter period.
+4. The layout tool's timer, held within about 10 ps of sign-off's and never
+   optimistic, for every class, because repair and the routing gate act on
+   its figures. On 1.2's new register it read 27 ps worse than sign-off
+   (top run record 17), which at 0.833 ns would spend repair on paths that
+   pass, and a timer that read better than sign-off would let a miss through
+   to the sign-off run.
+
+Placed timing at SS, with scan, clock gates, OCV and uncertainty, must come
+within 5% of the period (a worst slack of -42 ps or better) at both levels
+before any routing run. The 2.0 trial placed the partition at a worst
+slack of +21.3 ps with 1.2's RTL and +25.2 ps with the early mask and the
+spare groups (partition run record 11), and the top at +70.2 ps and, with
+its spare groups, +24.8 ps (top run record 21), all with LVT and RVT alone.
+The shortfalls above did not appear at placement: the rebuild places and
+repairs every path for the shorter period, which the 1.x figures less
+105 ps leave out, and the holding row with the early mask reads no worse
+than the carry chain. So the grade uses no SLVT cell at either level (share
+0%), and SLVT stays the next lever, should a later change need it.
+
+A target that three different, well-founded attempts miss is listed in
+``signoff/pending`` and the README with its best figure and cause, and the
+release goes on.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Each active macro counts as 1.7 mW, its 1.5 mW at 1,066 MHz scaled by the
+access rate (1.5 x 0.938 / 0.833 = 1.69). The logic's power scales with the
+clock too, so power and static drop rise by about an eighth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - 1.x
+     - Estimate at 1.7 mW
+   * - Partition
+     - 0.5%
+     - 0.39% (partition run record 10)
+     - about 0.44%
+   * - Top, VDD
+     - 2.5%
+     - 2.33% (top run record 18)
+     - about 2.62%
+   * - Both levels
+     - 3%
+     - 2.72%
+     - about 3.06%
+
+The top would be over its share, so its grid is designed again on M7 to M9
+for the share, with the bump sites of 1.2. The partition's estimate is
+within its share before the leakage of the SLVT cells, which it leaves out.
+With M8 and M9 straps of 2.0 um in place of 1.6 um, at the same pitch and
+under the same bumps, the 2.0 sign-off runs read 2.22% (VDD) and 2.15% (VSS)
+at the top and 0.41% and 0.44% in the partition, 2.66% in all (top run
+record 22). The straps are at the widest that the layers allow.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group is that of 1.1: two NAND2x1, two NOR2x1, two INVx2, one
+AOI22x1, one BUFx4 and one SDFHx1, all RVT, with a TIELOx1 that ties every
+input. Each level gets as many groups as in 1.1, rather than a new count
+from 1% of its cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells, ties included
+     - Spare flops
+     - Source
+   * - ``pim_bank_pair_9600``
+     - 37
+     - 370
+     - 37
+     - partition run record 10
+   * - ``pim_channel_9600``
+     - 19
+     - 190
+     - 19
+     - top run record 13
+
+In the partition the groups spread over the logic as in 1.1. At the top,
+1.1 spread them over the busy bins of the north strip and the spine, and
+1.2 could use only the eight groups within 85 um of the register file. The
+other eleven, on the south margin and the north strip, stand 108 to 390 um
+away, beyond the 102 um that the weakest spare gate may drive (top run
+record 17). The 2.0 top therefore places its groups beside the logic that a
+metal fix would touch: the register file, the sequencer, the instruction
+buffer, the aligner and the readout. The spare flops stay off the chains.
+
+Scan
+~~~~
+
+Placement stitches the chains again, with the same number of chains and the
+same scan ports as 1.2: four in each partition and eleven at the top,
+threaded as in *Scan and clock gating*. Their lengths, inversions and order
+change, so *Interface specification* gives the 2.0 chain table, and the
+die's scan patterns must be generated again for 2.0.

@@ -47,3 +47,6 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 18-signoff-release-1.2,pim_channel,sign-off,25.3,0,10.3,0,0,2057,"make signoff from a fresh clone at 0c51dec, 5,719 s: SIGNOFF PASS for all five configurations, every own check passing on the 1.0, 1.1 and 1.2 layouts; signoff run --release of pim_channel-ringlost PASS in the clone; 1.2 hand-off built and read back; CI PASS at 7b07f13 in 1,372 s"
 19-bench-periods,pim_channel,bench sweep,,,,,,,"testbench at any clk period: make bench-sweep at a276a96, every run at 0.75 to 1.0 ns (7 periods) by seeds 1 to 16 in Verilator and the four-state simulator, 1,344 of 1,344 cases pass in 344 s on 6 processes (c053e35: 24 failed), and 960 of 960 at five more periods; the four failures traced to the bench clock rounding, edges that met and a reset at the instant of a ring edge; one model check loosened to the specification"
 20-signoff-bench-periods,pim_channel,sign-off,25.3,0,10.3,0,0,2057,"make signoff THREADS=8 from a fresh clone at a276a96 with the testbench for any period, 5,716 s: SIGNOFF PASS for all five configurations, every own check passing; every released layout rebuilt byte for byte, record check passed with runs/signoff.csv unchanged; faults 6, 7 and 7 caught, mutants pass"
+11-grade-9600,pim_bank_pair,sign-off,54.6,0,13.6,0,,3464,"release 2.0 at 0.833 ns (434490f to 2f87af6): synthesis -75.5 ps estimate, 52.3% start in the frozen core (floorplan bound raised from 52 to 54%); placed +21.3 ps with 1.2's RTL and +25.2 ps with the early ReLU mask and 37 spare groups, no SLVT; first routed run +40.6 ps in the layout timer, +54.6 ps setup and +13.6 ps hold at FF in its sign-off run, which was stopped after the timing checks; with mask and spares +55.2 ps in the layout timer"
+21-grade-9600-trial,pim_channel,routing,7.6,0,12.2,0,,,"release 2.0 top at 0.833 ns in the 1.2 outline: synthesis -7.8 ps; placed +70.2 ps without spares and +24.8 ps with 19 spare groups in the spine, the worst a broadcast leg to partition 0; routed +25.7 and +7.6 ps in the layout timer, the worst scan_in[6] in func; M8 and M9 straps widened to 2.0 um (2.4 refused) at the 1.2 pitch, bump sites kept"
+22-signoff-9600,pim_channel,sign-off,19.8,0,9.5,0,0,2038,"release 2.0 sign-off in the working build at 8f6c485 and b21b449: SIGNOFF PASS for pim_bank_pair_9600 (+52.3 ps setup, +13.3 ps hold, drop 0.41%/0.44%) and pim_channel_9600 (+19.8 ps, +9.5 ps, drop 2.22%/2.15%, 297.7 mW), no SLVT; the first top missed scan_in[1] by 2.8 ps, its layout timer 10 ps optimistic with the layout views, fixed by timing the partitions with their sign-off views and guard band and by weighing scan_in in the clock delay choice; make checks-9600 passed (flat +17.6 ps setup, +10.9 ps hold); 20 of 20 faults caught"
