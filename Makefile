@@ -392,7 +392,8 @@ handoff-set-check: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 	    $(foreach level,$(LEVELS),$(shell $(PYTHON) -c 'import sys, tomllib; print(" ".join("--mode $(level) " + mode["name"] + " " + mode["sdc"][0] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]))' signoff/$(call handoff_config,$(level)).toml)) \
 	    $(foreach corner,$(HANDOFF_CHECK_CORNERS),--corner $(corner)) || failed=1; \
 	$(PYTHON) checks/handoff_bad_inputs.py --handoff $(HANDOFF_DIR) --work $(HANDOFF_CHECK_DIR)/bad_inputs \
-	    --report $(HANDOFF_CHECK_DIR)/bad_inputs.txt --check $(HANDOFF_READ_BACK) || failed=1; \
+	    --report $(HANDOFF_CHECK_DIR)/bad_inputs.txt \
+	    --partition-sdc $(word 2,$(call sdc_modes,$(call handoff_config,pim_bank_pair))) --check $(HANDOFF_READ_BACK) || failed=1; \
 	$(MAKE) --no-print-directory view-accuracy || failed=1; \
 	exit $$failed
 

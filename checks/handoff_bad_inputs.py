@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--partition-sdc", default="constraints/pim_bank_pair.func.sdc",
+                        help="the partition's functional constraints, as its configuration names them")
     parser.add_argument("--check", nargs=argparse.REMAINDER, required=True,
                         help="the read-back's command line without --handoff, --work and --report")
     arguments = parser.parse_args()
@@ -65,7 +67,7 @@ def main():
     partition = "pim_bank_pair"
     pin = "ring_in_valid"
     # (name, file to spoil, spoiler, extra arguments, expected failure)
-    timing = ["--mode", partition, "func", f"constraints/{partition}.func.sdc", "--corner", "SS"]
+    timing = ["--mode", partition, "func", arguments.partition_sdc, "--corner", "SS"]
     cases = [
         ("a pin renamed in the abstract", f"{block}/{block}.lef", lambda text: rename_in_lef(text, pin, pin + "_x"),
          ["--no-timing"], r"^FAIL .*(LEF and (Liberty|netlist|pim_channel_\w+\.lib) pins differ|link failed)"),
