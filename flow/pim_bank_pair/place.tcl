@@ -27,6 +27,35 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Input buffers back to their pins, where the grade asks for it. They belong to no guide, so
+# the placer kept them out of the lane guides, up to 93 um from both their pin and their
+# register, and a pin that drives such a wire is one lumped capacitance in the timing view.
+if {$input_buffers_at_pins} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads [[$bterm getNet] getITerms]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match input* [$inst getName]]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set master [$inst getMaster]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "Input buffers: $moved moved to their pins"
+}
+
 # Spare cells, off the scan chains, which are stitched by now
 if {$spare_groups > 0} {
     place_spare_groups spare_ $spare_masters $spare_tie $spare_groups $spare_anchors

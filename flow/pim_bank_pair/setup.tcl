@@ -95,6 +95,8 @@ set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* *_SL}
 # Spare groups for metal fixes, added at placement where the grade asks for them
 set spare_groups 0
+# Input buffers moved back to their pins once the guides are gone, where the grade asks for it
+set input_buffers_at_pins 0
 
 # Clock tree
 # LVT buffers keep the edges sharp at the slow corner. The sign-off limit on clock-pin slew is
@@ -141,6 +143,9 @@ if {$grade eq "9600"} {
         INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R AOI22x1_ASAP7_75t_R BUFx4_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
     set spare_tie TIELOx1_ASAP7_75t_R
     set spare_anchors {{gen_lane*} {u_control.* u_operand_buffer.* u_readout*}}
+    # Input buffers at their pins: the slow view read the bank read inputs 18.1 ps worse than
+    # flat timing with them up to 93 um away
+    set input_buffers_at_pins 1
 } elseif {$grade ne ""} {
     error "GRADE=$grade is not a speed grade of $block"
 }
