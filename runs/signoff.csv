@@ -26,18 +26,18 @@ pim_bank_pair-relu,synth_cells,23291
 pim_bank_pair-relu,timed_endpoints,17014
 pim_bank_pair-relu,wire_length_um,248778
 pim_bank_pair_9600,bench_columns_per_cycle,1
-pim_bank_pair_9600,cell_area_um2,4272.96
+pim_bank_pair_9600,cell_area_um2,4288.71
 pim_bank_pair_9600,core_area_um2,8097.29
 pim_bank_pair_9600,die_area_um2,8496.32
 pim_bank_pair_9600,excepted_endpoints,0
 pim_bank_pair_9600,exceptions,2
-pim_bank_pair_9600,hold_slack_ns,0.013302
+pim_bank_pair_9600,hold_slack_ns,0.013522
 pim_bank_pair_9600,period_ns,0.833
-pim_bank_pair_9600,power_mw,36.4786
-pim_bank_pair_9600,setup_slack_ns,0.052305
+pim_bank_pair_9600,power_mw,36.3917
+pim_bank_pair_9600,setup_slack_ns,0.078141
 pim_bank_pair_9600,synth_cells,22748
 pim_bank_pair_9600,timed_endpoints,17014
-pim_bank_pair_9600,wire_length_um,256880
+pim_bank_pair_9600,wire_length_um,232075
 pim_channel,bench_columns_per_cycle,1
 pim_channel,cell_area_um2,2032.16
 pim_channel,core_area_um2,104641
@@ -81,16 +81,16 @@ pim_channel-ringlost,synth_cells,5049
 pim_channel-ringlost,timed_endpoints,20022
 pim_channel-ringlost,wire_length_um,445191
 pim_channel_9600,bench_columns_per_cycle,1
-pim_channel_9600,cell_area_um2,2037.8
+pim_channel_9600,cell_area_um2,2154.22
 pim_channel_9600,core_area_um2,104641
 pim_channel_9600,die_area_um2,106590
 pim_channel_9600,excepted_endpoints,776
 pim_channel_9600,exceptions,14
-pim_channel_9600,hold_slack_ns,0.009477
+pim_channel_9600,hold_slack_ns,0.00303
 pim_channel_9600,max_delays_ns,0.833
 pim_channel_9600,period_ns,0.833
-pim_channel_9600,power_mw,297.685
-pim_channel_9600,setup_slack_ns,0.019779
+pim_channel_9600,power_mw,297.307
+pim_channel_9600,setup_slack_ns,0.018911
 pim_channel_9600,synth_cells,5035
 pim_channel_9600,timed_endpoints,20022
-pim_channel_9600,wire_length_um,443480
+pim_channel_9600,wire_length_um,443465
