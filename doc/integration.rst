@@ -426,11 +426,11 @@ Static drop and power of the 2.0 layouts:
      - 0.41% and 0.44% (0.5%)
      - 2.22% and 2.15% (2.5%)
    * - Power in the workload, TT
-     - 36.5 mW
-     - 297.7 mW with the eight partitions (1.2: 262.1 mW)
+     - 36.4 mW
+     - 297.3 mW with the eight partitions (1.2: 262.1 mW)
 
 The figures come from the sign-off runs of both configurations at commit
-``b21b449`` (top run record 22). The two drops add to 2.66% of the 3% in
+``9d77c35`` (top run record 23). The two drops add to 2.66% of the 3% in
 all.
 
 As at 1.x, these rest on the macros' estimated power and are estimates.

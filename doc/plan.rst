@@ -984,7 +984,7 @@ within its share before the leakage of the SLVT cells, which it leaves out.
 With M8 and M9 straps of 2.0 um in place of 1.6 um, at the same pitch and
 under the same bumps, the 2.0 sign-off runs read 2.22% (VDD) and 2.15% (VSS)
 at the top and 0.41% and 0.44% in the partition, 2.66% in all (top run
-record 22). The straps are at the widest that the layers allow.
+records 22 and 23). The straps are at the widest that the layers allow.
 
 Spare cells
 ~~~~~~~~~~~
