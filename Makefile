@@ -535,7 +535,7 @@ ci-bench-$(1):
 ci-mutants-$(1):
 	signoff run signoff/$(1).toml --only mutants --out $(CI_BUILD)/$(1).mutants -j $(THREADS)
 
-ci-synth-$(1): $(BUILD)/$(1)/synth.v
+ci-synth-$(1): $(GRADE_BUILD)/$(1)/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
 
