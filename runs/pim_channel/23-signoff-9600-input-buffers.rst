@@ -141,5 +141,11 @@ The five final DEFs of releases 1.0 to 1.2 have the SHA-256 of the released
 layouts, and both 2.0 DEFs equal those of the working build. CI passed on a
 fresh clone of ``9d77c35`` in 1,543 s, with this run beside it.
 
-Not run: ``signoff run --release`` of the two 2.0 configurations and the
-2.0 hand-off from a clean checkout.
+In the same clone, after ``make signoff``, ``signoff run --release``
+passed for both 2.0 configurations::
+
+    SIGNOFF PASS pim_bank_pair_9600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pim_channel_9600: 32 passed; not applicable: antenna, rebuilt
+
+Not run: the 2.0 hand-off from a clean checkout (it ran in the working
+build, on the same layouts).
