@@ -13,8 +13,12 @@ Views
 with a manifest that names the commit and the sign-off run that judged the
 layout: GDS, LEF abstract, Liberty at the slow (SS, 0.63 V, 100 C), typical
 and fast corners, the final netlist, SPEF at each corner and stand-alone
-SDCs. Our own SDCs place the port budgets with the sign-off command's helper,
-which an integrator's timer lacks, so the hand-off holds one SDC for each mode
+SDCs. The SPEF files are the sign-off run's extraction, which gives the same
+parasitics at each corner on this kit, so a level's three SPEF files are
+one file under three names (one SHA-256 in the manifest); the corners'
+timing differs by the cells alone. Our own SDCs place the port budgets
+with the sign-off command's helper, which an integrator's timer lacks, so
+the hand-off holds one SDC for each mode
 and corner with the reference register's clock arrival written in as
 numbers. ``make handoff-check`` reads the set back as an integrator would
 (top run record 07): two copies link against the LEF and the slow Liberty,

@@ -51,3 +51,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 21-grade-9600-trial,pim_channel,routing,7.6,0,12.2,0,,,"release 2.0 top at 0.833 ns in the 1.2 outline: synthesis -7.8 ps; placed +70.2 ps without spares and +24.8 ps with 19 spare groups in the spine, the worst a broadcast leg to partition 0; routed +25.7 and +7.6 ps in the layout timer, the worst scan_in[6] in func; M8 and M9 straps widened to 2.0 um (2.4 refused) at the 1.2 pitch, bump sites kept"
 22-signoff-9600,pim_channel,sign-off,19.8,0,9.5,0,0,2038,"release 2.0 sign-off in the working build at 8f6c485 and b21b449: SIGNOFF PASS for pim_bank_pair_9600 (+52.3 ps setup, +13.3 ps hold, drop 0.41%/0.44%) and pim_channel_9600 (+19.8 ps, +9.5 ps, drop 2.22%/2.15%, 297.7 mW), no SLVT; the first top missed scan_in[1] by 2.8 ps, its layout timer 10 ps optimistic with the layout views, fixed by timing the partitions with their sign-off views and guard band and by weighing scan_in in the clock delay choice; make checks-9600 passed (flat +17.6 ps setup, +10.9 ps hold); 20 of 20 faults caught"
 23-signoff-9600-input-buffers,pim_channel,sign-off,18.9,0,3.0,0,0,2154,"release 2.0 hand-off at f9bae25 failed the views against flat timing on the partition's bank read inputs (-18.1 ps against the 15 ps bar), their input buffers up to 93 um from the pins; moved back to the pins (96d231c): views -7.7 to -3.8 ps, partition +78.1 ps setup, top +18.9 ps and +3.0 ps hold, flat +11.4 ps and +4.3 ps; hand-off read back; make signoff THREADS=8 from a fresh clone of 96d231c brought forward to 9d77c35 PASS for all seven configurations and every own check in 8,470 s, then signoff run --release PASS for both 2.0 configurations; CI 1,543 s"
+24-handoff-9600-clean,pim_channel,hand-off,18.9,0,3.0,0,0,2154,"release 2.0 hand-off from the clean clone of record 23 brought forward to 514e8aa: make handoff RELEASE=2.0 THREADS=8 wrote 32 files in 206 s, make handoff-check RELEASE=2.0 THREADS=8 passed all 76 read-back items, the five spoiled copies and the views against flat timing (-7.7 to -3.8 ps partition, -4.6 to -0.7 ps top) in 241 s; layouts those of record 23, final DEFs equal to the working build's"

@@ -148,4 +148,5 @@ passed for both 2.0 configurations::
     SIGNOFF PASS pim_channel_9600: 32 passed; not applicable: antenna, rebuilt
 
 Not run: the 2.0 hand-off from a clean checkout (it ran in the working
-build, on the same layouts).
+build, on the same layouts). It ran later in the same clone: top run
+record 24.
