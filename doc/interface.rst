@@ -101,7 +101,9 @@ core logic behind it has a synchronous reset.
 The assertion passes the same pipeline. If ``rst_n`` falls in cycle ``X``,
 every core register takes its reset value at the edge that ends cycle
 ``X+2``, and every ``clk``-domain output is zero from cycle ``X+3`` on. Requests on the
-ports in cycles ``X`` to ``X+2`` are lost, and the outputs in cycles ``X+1``
+ports in cycles ``X`` to ``X+2`` are lost. An operand write accepted in
+cycle ``X-1`` is lost, and a full write accepted in cycle ``X-2`` stores
+only its row half 0. The outputs in cycles ``X+1``
 and ``X+2`` still carry the results of requests made before cycle ``X``
 (a readout requested in cycle ``X-6`` or ``X-5``, for example).
 
@@ -125,9 +127,9 @@ cycles at 0.833 ns and 54 at 0.75 ns.
 
 A core reset alone returns every core register to the value listed in
 *Register map*, clears every pipeline, accumulator, holding row and port
-register, and leaves the ring stop working. It does not clear the
-instruction buffer or the operand buffer, whose contents are undefined until
-written. Ring requests during a core reset are refused (see *Register
+register, and leaves the ring stop working. It keeps the contents of the instruction
+buffer and the operand buffer, which are undefined until first written after
+power-up, apart from the writes that it cuts. Ring requests during a core reset are refused (see *Register
 ring*).
 
 Ring reset
@@ -567,7 +569,7 @@ as zero, and writes to them are ignored.
      - Bits 4:0, buffer entry that the next packed instruction goes to
    * - 0x0B
      - ``INSTR_BYTE``
-     - W
+     - W, reads as zero
      - 
      - One byte of an instruction, least significant byte first
    * - 0x0C
@@ -689,8 +691,9 @@ Outside ``IDLE`` a program write from either port is dropped and
 ``PROG_DROP`` reports it (see *Program writes during a run*), so a meeting
 there loses nothing that the ring would otherwise have written. Writes to ``FEATURES`` and to unlisted
 addresses are ignored from both ports, so nothing is lost there either. A
-ring write that is refused, or that a reset abandons, is not a lost write
-and leaves ``RING_LOST`` as it is.
+ring write that is refused leaves ``RING_LOST`` as it is. One that the core
+has taken sets it by the table, even if a ring reset then abandons its
+transfer.
 
 When the core takes the meeting ring write in cycle ``a`` (the
 mode-register write was on the port in cycle ``a-1``), ``RING_LOST`` is set
@@ -799,7 +802,10 @@ Start
 A write of ``CTRL.START`` in cycle ``t0`` starts a run if the state is
 ``IDLE`` and no global data bus write was accepted in cycles ``t0-3`` to
 ``t0``. The state is ``ISSUING`` from cycle ``t0+2``, with the program
-counter at 0 and each loop counter loaded from its ``LOOPn_COUNT``.
+counter at 0 and each loop counter loaded from its ``LOOPn_COUNT``. A
+``LOOPn_COUNT`` write that meets the start is loaded only at the loop's
+first reload, and any other program write that meets it applies to the
+run.
 
 A start in ``IDLE`` within that window is refused: the state stays
 ``IDLE`` and ``ERR.START_EARLY`` is set, because the operand write could
@@ -1026,8 +1032,11 @@ the refusal then leaves 5 to 7 ring cycles after the request. As for every
 other response, a forwarded frame that must leave in the same ring cycle
 goes first, and each forwarded frame that leaves within that window moves
 its end one ring cycle later. A ring reset
-during a transfer abandons it without a response. ``ring_out_valid`` is 0
-whenever no frame leaves.
+during a transfer abandons it without a response. A write that a core
+reset refuses, or whose transfer a ring reset abandons, may have been
+performed. To send an instruction again, software writes ``INSTR_PTR``,
+which clears the byte count, and then all four bytes. ``ring_out_valid`` is
+0 whenever no frame leaves.
 
 Unused inputs
 -------------
