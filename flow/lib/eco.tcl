@@ -97,15 +97,29 @@ proc eco_add_input_port {name beside tracks pitch} {
 # cells. Registers become their scan twins and take clock, scan enable and chain place from
 # their neighbour. Returns the new instances.
 proc eco_apply_patch {patch flop_map} {
-    global eco_ports eco_cells eco_nets eco_connections eco_rewired eco_removed eco_scan
+    global eco_ports eco_cells eco_nets eco_connections eco_rewired eco_removed eco_scan eco_clock_sources
+    set eco_clock_sources {}
     source $patch
     set block [ord::get_db_block]
     set db [ord::get_db]
 
+    set neighbours [dict create]
+    foreach item $eco_scan {
+        lassign $item name neighbour
+        dict set neighbours $name $neighbour
+    }
+
+    set clock_sources $neighbours
+    foreach item $eco_clock_sources {
+        lassign $item name neighbour
+        dict set clock_sources $name $neighbour
+    }
+
+    # Registers that go on a chain become scan flops, the others stay as synthesized
     set created {}
     foreach item $eco_cells {
         lassign $item name master
-        if {[dict exists $flop_map $master]} {
+        if {[dict exists $flop_map $master] && [dict exists $neighbours $name]} {
             set master [dict get $flop_map $master]
         }
         set master_object [$db findMaster $master]
@@ -118,17 +132,11 @@ proc eco_apply_patch {patch flop_map} {
         odb::dbNet_create $block $name
     }
 
-    set neighbours [dict create]
-    foreach item $eco_scan {
-        lassign $item name neighbour
-        dict set neighbours $name $neighbour
-    }
-
     foreach item $eco_connections {
         lassign $item name term net_name
         set inst [eco_inst $name]
         if {[string match clock:* $net_name]} {
-            set neighbour [eco_inst [dict get $neighbours $name]]
+            set neighbour [eco_inst [dict get $clock_sources $name]]
             eco_connect $inst $term [[$neighbour findITerm CLK] getNet]
             continue
         }

@@ -11,6 +11,7 @@ start netlist that drive nothing after the patch are removed.
 """
 
 import argparse
+import fnmatch
 import gzip
 import json
 import re
@@ -388,6 +389,8 @@ def main():
                         help="NAME=NETLIST: a hardened block, its pins from the netlist's ports")
     parser.add_argument("--whole-cones", action="store_true",
                         help="copy each cone back to registers and ports, reusing no gate of the start")
+    parser.add_argument("--keep-off", action="append", default=[], metavar="PATTERN",
+                        help="added registers that stay off the scan chains, as the layout keeps them")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--out", required=True, help="patch, as Tcl lists")
     parser.add_argument("--report", required=True)
@@ -536,7 +539,12 @@ def main():
         if name in start.instances:
             rewired.append((name, pin, rebuilt))
         elif name not in new_cells:
-            raise ValueError(f"endpoint {name}/{pin} is neither in the start layout nor copied")
+            # A register that the patch adds, and that no rebuilt cone has reached yet
+            master, pins = synthesis.instances.get(name, (None, {}))
+            outputs = [pins[output] for output in cells[master].outputs if output in pins] if master in cells else []
+            if not (master in cells and cells[master].state is not None and outputs):
+                raise ValueError(f"endpoint {name}/{pin} is neither in the start layout nor copied")
+            resolve(outputs[0])
 
     # Cells of the start layout that drive nothing once the endpoints are rewired
     loads = {net: list(users) for net, users in start.loads.items()}
@@ -557,32 +565,53 @@ def main():
         old = start.instances[name][1].get(pin) if name != "port" else None
         if old is not None:
             queue.append(old)
-    while queue:
-        net = queue.popleft()
+
+    def drop_unread(net):
         if loads.get(net):
-            continue
+            return
         driver = start.driver.get(net)
         if driver is None or driver[0] == "port":
-            continue
+            return
         master, pins = start.instances[driver[0]]
         cell = cells[master]
         if cell.sequential or not all(cell.outputs.get(pin) for pin in cell.outputs):
-            continue
+            return
         outputs = [pins[pin] for pin in cell.outputs if pin in pins]
         if any(loads.get(output) for output in outputs):
-            continue
+            return
         if driver[0] in removed:
-            continue
+            return
         removed.append(driver[0])
         for pin in cell.inputs:
             if pin in pins:
                 loads[pins[pin]] = [user for user in loads.get(pins[pin], []) if user != (driver[0], pin)]
                 queue.append(pins[pin])
 
+    # Registers that the patched synthesis no longer has go once nothing reads them
+    gone_registers = sorted({name for name, _ in removed_points if name in start.instances
+                             and cells[start.instances[name][0]].state is not None})
+    while True:
+        while queue:
+            drop_unread(queue.popleft())
+        idle = [name for name in gone_registers if name not in removed and not any(
+            loads.get(start.instances[name][1][pin]) for pin in cells[start.instances[name][0]].outputs
+            if pin in start.instances[name][1])]
+        if not idle:
+            break
+        for name in idle:
+            master, pins = start.instances[name]
+            removed.append(name)
+            for pin in cells[master].inputs:
+                if pin in pins:
+                    loads[pins[pin]] = [user for user in loads.get(pins[pin], []) if user != (name, pin)]
+                    queue.append(pins[pin])
+
     # Scan neighbours: each added register goes on the chain beside the start register that
-    # shares its clock in the patched synthesis and has the longest common name
+    # shares its clock in the patched synthesis and has the longest common name. A register kept
+    # off the chains takes only its clock from that register.
     scan = []
     start_flops = {name for name, (master, _) in start.instances.items() if cells[master].state is not None}
+    kept_off = []
     for original, (name, master) in sorted(new_cells.items()):
         cell = cells[master]
         if cell.state is None:
@@ -601,7 +630,21 @@ def main():
                 length += 1
             return length
         neighbour = sorted(same_clock, key=lambda other: (-common(other), other))[0]
-        scan.append((name, neighbour))
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep_off):
+            kept_off.append((name, neighbour))
+        else:
+            scan.append((name, neighbour))
+
+    # Nets whose pins change: the new ones, the start's that gain a pin, and the start's that lose
+    # one to a rewired pin or a removed cell
+    changed_nets = set(new_nets)
+    changed_nets.update(net for _, _, net in connections if not net.startswith("clock:"))
+    changed_nets.update(net for _, _, net in rewired)
+    for name, pin, _ in rewired:
+        if name != "port" and start.instances[name][1].get(pin) is not None:
+            changed_nets.add(start.instances[name][1][pin])
+    for name in removed:
+        changed_nets.update(start.instances[name][1].values())
 
     # Report and patch
     area_added = sum(cells[master].area for _, master in new_cells.values())
@@ -614,6 +657,7 @@ def main():
         report.write(f"cells_removed {len(removed)} ({area_removed:.3f} um2)\n")
         report.write(f"endpoints_rewired {len(rewired)}\n")
         report.write(f"ports_added {len(new_ports)}\n")
+        report.write(f"nets_changed {len(changed_nets)} (new, gaining a pin or losing one)\n")
         report.write("\n# Changed endpoints\n")
         for (name, pin), why in changed:
             report.write(f"{why} {name}/{pin}\n")
@@ -625,6 +669,8 @@ def main():
         report.write("\n# Added registers and their scan neighbours\n")
         for name, neighbour in scan:
             report.write(f"scan {name} beside {neighbour}\n")
+        for name, neighbour in kept_off:
+            report.write(f"scan {name} kept off the chains, clocked as {neighbour}\n")
         report.write("\n# Cells removed\n")
         for name in removed:
             report.write(f"remove {name} {start.instances[name][0]}\n")
@@ -645,6 +691,9 @@ def main():
             "[list " + " ".join(tcl(part) for part in item) + "]" for item in rewired) + "]\n")
         patch.write("set eco_scan [list " + " ".join(
             "[list " + " ".join(tcl(part) for part in item) + "]" for item in scan) + "]\n")
+        if kept_off:
+            patch.write("set eco_clock_sources [list " + " ".join(
+                "[list " + " ".join(tcl(part) for part in item) + "]" for item in kept_off) + "]\n")
         patch.write("set eco_removed [list " + " ".join(tcl(name) for name in removed) + "]\n")
     print(f"changed endpoints {len(changed)}, cells added {len(new_cells)}, removed {len(removed)}, "
           f"rewired {len(rewired)}, new ports {len(new_ports)}")
