@@ -161,6 +161,9 @@ include eco/ringlost.mk
 # Release 2.0, the 9600 speed grade
 include grade/grade.mk
 
+# Releases 1.2.1 and 2.0.1: the core reset mended on both grades' released tops
+include eco/resetfix.mk
+
 # Sign-off outputs of each level, where signoff run puts them
 SIGNOFF_DIR ?= $(BUILD)/signoff
 
