@@ -14,7 +14,7 @@ import subprocess
 import sys
 
 # Path prefixes of the copies that faults are written against
-SOURCES = (r"rtl/", r"build/relu/src/rtl/", r"build/ringlost/src/rtl/")
+SOURCES = (r"rtl/", r"build/relu/src/rtl/", r"build/ringlost/src/rtl/", r"build/resetfix/src/rtl/")
 
 
 def carry(text: str, src: str) -> str:

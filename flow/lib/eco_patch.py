@@ -251,6 +251,34 @@ class Netlist:
 
 # Random simulation
 
+def bias_registers(simulator, netlists, biases):
+    """Half the patterns with each named register or bus at one of its listed values."""
+    patterns = WORDS * 64
+    rng = np.random.default_rng(2)
+    names = set()
+    for netlist in netlists:
+        names.update(netlist.instances)
+    for item in biases:
+        register, values = item.split("=", 1)
+        values = np.array([int(value, 0) for value in values.split(",")], dtype=np.uint64)
+        chosen = values[rng.integers(0, len(values), patterns)]
+        biased = rng.random(patterns) < 0.5
+        bits = {}
+        for name in names:
+            base = re.sub(r"\$_\w+$", "", name)
+            match = re.fullmatch(re.escape(register) + r"(?:\[(\d+)\])?", base)
+            if match:
+                bits.setdefault(int(match.group(1) or 0), []).append(name)
+        if not bits:
+            raise ValueError(f"--bias {item}: no register of that name")
+        for index, instances in bits.items():
+            wanted = ((chosen >> np.uint64(index)) & np.uint64(1)).astype(bool)
+            for instance in instances:
+                free = np.unpackbits(simulator.variable("state:" + instance).view(np.uint8), bitorder="little").astype(bool)
+                mixed = np.where(biased, wanted, free[:patterns])
+                simulator.variables["state:" + instance] = np.packbits(mixed, bitorder="little").view(np.uint64)
+
+
 class Simulator:
     """Signatures of every net, with named free variables shared between netlists."""
 
@@ -376,6 +404,7 @@ def read_places(path):
 
 
 def main():
+    global WORDS
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--start-synthesis", required=True, help="synthesis of the start release")
@@ -391,6 +420,15 @@ def main():
                         help="copy each cone back to registers and ports, reusing no gate of the start")
     parser.add_argument("--keep-off", action="append", default=[], metavar="PATTERN",
                         help="added registers that stay off the scan chains, as the layout keeps them")
+    parser.add_argument("--bias", action="append", default=[], metavar="REGISTER=VALUE[,VALUE]",
+                        help="a register or bus that holds one of the values in half the patterns, so that "
+                             "functions that differ only in rare states are told apart")
+    parser.add_argument("--replace", action="append", default=[], metavar="REGISTER",
+                        help="a register of the patched synthesis that takes the place of the start's register "
+                             "of the same name, of another kind, and drives its nets")
+    parser.add_argument("--buffered-ports", action="store_true",
+                        help="read an input port through the start layout's buffer of it, where it has one")
+    parser.add_argument("--words", type=int, default=WORDS, help="random patterns, in 64s")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--out", required=True, help="patch, as Tcl lists")
     parser.add_argument("--report", required=True)
@@ -415,7 +453,23 @@ def main():
         netlist.connect(cells)
 
     constants = {}
+    WORDS = args.words
     simulator = Simulator(cells)
+    bias_registers(simulator, [start_synthesis, synthesis, start], args.bias)
+
+    # Registers that take another's place: the patched synthesis' register shares its state
+    # with the start's register of the same name, so the logic that reads it compares equal
+    replaced = {}
+    for base in args.replace:
+        def named(netlist):
+            return [name for name in netlist.instances if re.sub(r"\$_\w+$", "", name) == base
+                    and cells[netlist.instances[name][0]].state is not None]
+        new = [name for name in named(synthesis) if name not in start.instances]
+        old = [name for name in named(start) if name not in synthesis.instances]
+        if len(new) != 1 or len(old) != 1 or old[0] not in start_synthesis.instances:
+            raise ValueError(f"--replace {base}: needs one new register and one start register of that name")
+        replaced[new[0]] = old[0]
+        simulator.variables["state:" + new[0]] = simulator.variable("state:" + old[0])
     for item in args.constant:
         port, value = item.split("=")
         constants[port] = simulator.one if value == "1" else simulator.zero
@@ -473,6 +527,11 @@ def main():
             raise ValueError(f"undriven net {net} in the patched synthesis")
         kind, pin = driver
         if kind == "port":
+            buffered = [other for other in by_signature.get(signature(value), []) if other in start.driver
+                        and start.driver[other][0] != "port"] if args.buffered_ports else []
+            if buffered:
+                resolved[net] = pick(buffered)
+                return resolved[net]
             if net in start.ports:
                 resolved[net] = net
                 return net
@@ -502,7 +561,8 @@ def main():
             new_cells[kind] = (new_name, master)
             outputs = {output: synth_net for output, synth_net in pins.items() if output in cell.outputs}
             for output, synth_net in outputs.items():
-                name = net_name()
+                old_pins = start.instances[replaced[kind]][1] if kind in replaced else {}
+                name = old_pins[output] if output in old_pins else net_name()
                 resolved[synth_net] = name
                 connections.append((new_name, output, name))
             for input_pin in cell.inputs:
@@ -561,6 +621,15 @@ def main():
             loads[old] = [user for user in loads.get(old, []) if user != (name, pin)]
     removed = []
     queue = deque()
+    for new, old in replaced.items():
+        if new not in new_cells:
+            raise ValueError(f"--replace: {new} was not added")
+        removed.append(old)
+        master, pins = start.instances[old]
+        for pin in cells[master].inputs:
+            if pin in pins:
+                loads[pins[pin]] = [user for user in loads.get(pins[pin], []) if user != (old, pin)]
+                queue.append(pins[pin])
     for name, pin, target in rewired:
         old = start.instances[name][1].get(pin) if name != "port" else None
         if old is not None:
