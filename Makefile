@@ -354,11 +354,13 @@ define standalone_sdc
 	$(PYTHON) flow/lib/handoff.py --out $(HANDOFF_DIR) --append $$generated
 endef
 
-# make handoff and make handoff-check give and read back the set of RELEASE: 1.2, the metal fix
-# on the 1.1 top (eco/ringlost.mk), unless RELEASE=1.1 names the ECO's layouts (eco/eco.mk),
-# RELEASE=1.0.1 the released layouts of 1.0, or RELEASE=2.0 the 9600 grade (grade/grade.mk)
-RELEASE ?= 1.2
-HANDOFF_RELEASES := 1.0.1 1.1 1.2 2.0
+# make handoff and make handoff-check give and read back the set of RELEASE: 1.2.1, the core
+# reset mended on the 1.2 top (eco/resetfix.mk), unless RELEASE=1.2 names the metal fix on the
+# 1.1 top (eco/ringlost.mk), RELEASE=1.1 the ECO's layouts (eco/eco.mk), RELEASE=1.0.1 the
+# released layouts of 1.0, RELEASE=2.0 the 9600 grade (grade/grade.mk) or RELEASE=2.0.1 its top
+# with the same mend
+RELEASE ?= 1.2.1
+HANDOFF_RELEASES := 1.0.1 1.1 1.2 1.2.1 2.0 2.0.1
 ifeq ($(filter $(RELEASE),$(HANDOFF_RELEASES)),)
 $(error RELEASE=$(RELEASE) has no hand-off set: give one of $(HANDOFF_RELEASES))
 endif
@@ -426,19 +428,22 @@ view-accuracy: $(MACRO_LIBS_LIST) $(BUILD)/kit/liberty/done
 # Sign-off of every level
 # Both levels are rebuilt to GDS, partition first, ECOs included, then
 # release 1.1's ECO on those layouts, release 1.2's metal fix on the 1.1
-# top, and both levels of release 2.0 from synthesis. Each configuration of
-# 1.0, 1.1, 1.2 and 2.0 gets one whole sign-off run at a time, and the project's own checks run on the routed layouts and final
+# top, both levels of release 2.0 from synthesis, and the ECO of releases 1.2.1 and 2.0.1 on
+# the 1.2 and 2.0 tops. Each configuration of
+# 1.0, 1.1, 1.2, 2.0, 1.2.1 and 2.0.1 gets one whole sign-off run at a time, and the project's own checks run on the routed layouts and final
 # netlists whatever the verdicts were. Only
 # SIGNOFF PASS at every level and a pass of every check sign the design off.
 # While the wiring is tested, SIGNOFF_ONLY narrows the runs to some groups,
 # SIGNOFF_BUILD= leaves the layouts as they stand and SIGNOFF_DIR moves the
 # runs' outputs.
 SIGNOFF_BUILD ?= final-pim_bank_pair signoff-views-pim_bank_pair final-pim_channel \
-    eco-pim_bank_pair eco-signoff-views-pim_bank_pair eco-pim_channel lost-pim_channel layouts-9600
+    eco-pim_bank_pair eco-signoff-views-pim_bank_pair eco-pim_channel lost-pim_channel layouts-9600 \
+    resetfix-pim_channel resetfix-pim_channel_9600
 SIGNOFF_CONFIGS ?= $(LEVELS) $(foreach level,$(LEVELS),$(level)_relu) pim_channel_ringlost \
-    $(foreach level,$(LEVELS),$(level)_9600)
+    $(foreach level,$(LEVELS),$(level)_9600) pim_channel_resetfix pim_channel_9600_resetfix
 SIGNOFF_ONLY ?=
-SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing eco-checks lost-checks checks-9600
+SIGNOFF_CHECKS := check-floorplan check-scan check-xprop flat-timing eco-checks lost-checks checks-9600 resetfix-checks \
+    reset-skew reset-skew-before
 SIGNOFF_CHECK_INPUTS := CHECK_PARTITION_DEF=$(PAIR_BUILD)/eco.def CHECK_TOP_DEF=$(TOP_BUILD)/final.def \
     CHECK_PARTITION_NETLIST=$(PAIR_BUILD)/eco.v CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v SIGNOFF_DIR=$(SIGNOFF_DIR)
 
@@ -480,7 +485,7 @@ include tools/ci.mk
 CI_BUILD := $(BUILD)/ci
 CI_STEPS := $(foreach level,$(LEVELS),ci-bench-$(level)) $(foreach level,$(LEVELS),ci-mutants-$(level)) \
     eco-src $(foreach level,$(LEVELS),ci-bench-$(level)_relu) $(foreach level,$(LEVELS),ci-mutants-$(level)_relu) \
-    lost-src ci-bench-pim_channel_ringlost ci-bench-sweep ci-mutants-pim_channel_ringlost \
+    lost-src ci-bench-pim_channel_ringlost ci-bench-sweep \
     ci-synth-$(PAIR) ci-place-$(PAIR) ci-gate-$(PAIR) ci-equiv-$(PAIR) \
     ci-early-$(PAIR) ci-synth-pim_channel ci-early-pim_channel \
     ci-floorplan-$(PAIR) ci-tests
@@ -492,9 +497,14 @@ CI_STEPS := $(foreach level,$(LEVELS),ci-bench-$(level)) $(foreach level,$(LEVEL
 # its partition's synthesis, placement, gate and equivalence and both levels' early runs, each a
 # step of the flow with GRADE=9600 in its own CI folder.
 CI_9600 := grade-src-9600 $(foreach level,$(LEVELS),ci-bench-$(level)_9600) \
-    $(foreach level,$(LEVELS),ci-mutants-$(level)_9600) \
+    ci-mutants-pim_bank_pair_9600 \
     $(addprefix ci-9600-,synth-$(PAIR) place-$(PAIR) gate-$(PAIR) equiv-$(PAIR) early-$(PAIR) synth-pim_channel early-pim_channel)
-CI_BESIDE := lost-src ci-bench-pim_channel_ringlost ci-bench-sweep ci-mutants-pim_channel_ringlost $(CI_9600)
+# Releases 1.2.1 and 2.0.1 come first: their sources, which ci-tests reads too, the reset skew
+# test, and both tops' bench, coverage and mutants. The mutants of the 1.2 and 2.0 tops, whose RTL
+# and bench are released and frozen, run in make signoff alone.
+CI_RESETFIX := resetfix-src reset-skew ci-bench-pim_channel_resetfix ci-bench-pim_channel_9600_resetfix \
+    ci-mutants-pim_channel_resetfix ci-mutants-pim_channel_9600_resetfix
+CI_BESIDE := lost-src $(CI_RESETFIX) ci-bench-pim_channel_ringlost ci-bench-sweep $(CI_9600)
 CI_BESIDE_THREADS ?= 6
 
 ci:
@@ -547,6 +557,10 @@ $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level)_relu)))
 
 # Release 1.2's, on the copy that lost-src makes; its partition is 1.1's
 $(eval $(call ci_level,pim_channel_ringlost))
+
+# Releases 1.2.1 and 2.0.1, on the copies that resetfix-src makes
+$(eval $(call ci_level,pim_channel_resetfix))
+$(eval $(call ci_level,pim_channel_9600_resetfix))
 
 # Release 2.0's, on the grade's copy, and its layout steps in the grade's own folders
 $(foreach level,$(LEVELS),$(eval $(call ci_level,$(level)_9600)))

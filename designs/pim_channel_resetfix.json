@@ -64,7 +64,7 @@
       "+test=readout,relu_data +seed=1",
       "+test=loops +seed=1",
       "+test=errors,relu_regs,ring_lost +seed=1",
-      "+test=core_reset +seed=1",
+      "+test=core_reset,reset_byte +seed=1",
       "+test=ring_reset +seed=1",
       "+test=reset_min +seed=1",
       "+test=ring_xfer_reset +seed=1",

@@ -25,7 +25,7 @@ endef
 $(eval $(call fix_copy,$(FIX_BUILD),$(LOST_PATCHES)))
 $(eval $(call fix_copy,$(FIX_9600_BUILD),$(GRADE_9600_PATCHES)))
 
-resetfix-src: $(FIX_SRC)/done $(FIX_9600_SRC)/done
+resetfix-src: $(FIX_SRC)/done $(FIX_9600_SRC)/done $(FIX_9600_BUILD)/faults/done
 .PHONY: resetfix-src
 
 # Synthesis of each grade's mended top: the reference of its ECO netlist, with the grade's
@@ -52,13 +52,25 @@ resetfix-synth: $(FIX_TOP)/synth.v $(FIX_9600_TOP)/synth.v
 # synthesis and the mended one, rebuilt on the released layout from the mended synthesis' cells.
 # The synchronizers' new output registers stay off the chains, as the layout keeps every
 # synchronizer register (scan_keep_off in flow/pim_channel/setup.tcl).
+# The new enables differ from the old only while the reset stage is low in a write of the
+# fourth byte to one entry, which uniform patterns hardly ever reach, so half the patterns hold
+# the registers of such a write. At 8,192 uniform patterns the patch missed 31 of the 32 entries.
+FIX_PATCH_BIAS := --bias u_command_port.mrw_addr=0x0b --bias u_command_port.mrw_valid=1 --bias u_sequencer.state=0 \
+    --bias u_instr_buffer.byte_count=0,1,3 --bias u_ring_stop.held_addr=0x0b --bias u_ring_stop.held_write=1
+
+# Each synchronizer's new output register takes the place of the old one and drives its net, so
+# that the ring stop's logic, which reads it as before, stays as it is
+FIX_PATCH_REPLACE := --replace u_ring_reset_sync.rst_n_out --replace u_ring_core_reset_sync.rst_n_out
+
 # $(call fix_patch,TOP_BUILD,START_TOP,PARTITION_SYNTH)
 define fix_patch
 $(1)/patch/patch.tcl: $(1)/synth.v $(2)/synth.v $(2)/final.v $(2)/final.def $(3) flow/lib/eco_patch.py
 	@mkdir -p $$(@D)
 	$$(PYTHON) flow/lib/eco_patch.py $$(addprefix --liberty ,$$(ECO_LIBS)) --block pim_bank_pair=$(3) \
 	    --start-synthesis $(2)/synth.v --synthesis $(1)/synth.v --start $(2)/final.v --def $(2)/final.def \
-	    --constant scan_en=0 --keep-off 'u_*reset_sync.*' --prefix reset_eco_ --out $$@ --report $$(@D)/patch.rpt
+	    --constant scan_en=0 --keep-off 'u_*reset_sync.*' $$(FIX_PATCH_REPLACE) $$(FIX_PATCH_BIAS) --words 256 --buffered-ports \
+	    --prefix reset_eco_ \
+	    --out $$@ --report $$(@D)/patch.rpt
 endef
 $(eval $(call fix_patch,$(FIX_TOP),$(LOST_TOP),$(ECO_PAIR)/synth.v))
 $(eval $(call fix_patch,$(FIX_9600_TOP),$(GRADE_9600_TOP),$(GRADE_9600_PAIR)/synth.v))
@@ -144,3 +156,113 @@ reset-skew: resetfix-src
 reset-skew-before: lost-src
 	$(PYTHON) checks/reset_skew.py --src $(LOST_SRC) --work $(LOST_BUILD)/reset_skew --period-ns 0.938 --expect fail
 .PHONY: reset-skew reset-skew-before
+
+# The project's own checks on the mended tops, with the partitions of their start. The
+# synchronizers' new output registers stay off the chains, as every synchronizer register does,
+# and are listed with the spare flops.
+FIX_SYNC_FLOPS := pim_channel:u_ring_*reset_sync.rst_n_out*=2
+FIX_CHECK_INPUTS = CHECK_PARTITION_DEF=$(ECO_PAIR)/eco.def CHECK_TOP_DEF=$(FIX_TOP)/final.def \
+    CHECK_PARTITION_NETLIST=$(ECO_PAIR)/eco.v CHECK_TOP_NETLIST=$(FIX_TOP)/final.v \
+    CHECK_PARTITION_SYNTH=$(ECO_PAIR)/synth.v CHECK_PARTITION_LEF=$(ECO_PAIR)/pim_bank_pair.lef \
+    CHECKS_DIR=$(FIX_BUILD)/checks CHECK_SCAN_EXEMPT="$(LOST_SPARE_FLOPS) $(FIX_SYNC_FLOPS)" \
+    CHECK_XPROP_FILES="$(call design_files,pim_channel_resetfix)"
+FIX_FLAT_INPUTS = SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) FLAT_DIR=$(FIX_BUILD)/flat \
+    FLAT_TOP_NETLIST=$(ECO_SIGNOFF_DIR)/pim_channel_resetfix/layout/final.v \
+    FLAT_PARTITION_NETLIST=$(ECO_SIGNOFF_DIR)/pim_bank_pair_relu/layout/final.v \
+    FLAT_TOP_SPEF=$(ECO_SIGNOFF_DIR)/pim_channel_resetfix/parasitics/%.spef \
+    FLAT_PARTITION_SPEF=$(ECO_SIGNOFF_DIR)/pim_bank_pair_relu/parasitics/%.spef \
+    FLAT_LAYOUTS="$(ECO_SIGNOFF_DIR)/pim_bank_pair_relu/layout/final.def=$(ECO_PAIR)/eco.def \
+        $(ECO_SIGNOFF_DIR)/pim_channel_resetfix/layout/final.def=$(FIX_TOP)/final.def"
+FIX_9600_CHECK_INPUTS = CHECK_PARTITION_DEF=$(GRADE_9600_PAIR)/eco.def CHECK_TOP_DEF=$(FIX_9600_TOP)/final.def \
+    CHECK_PARTITION_NETLIST=$(GRADE_9600_PAIR)/eco.v CHECK_TOP_NETLIST=$(FIX_9600_TOP)/final.v \
+    CHECK_PARTITION_SYNTH=$(GRADE_9600_PAIR)/synth.v CHECK_PARTITION_LEF=$(GRADE_9600_PAIR)/pim_bank_pair.lef \
+    CHECKS_DIR=$(FIX_9600_BUILD)/checks CHECK_SCAN_EXEMPT="$(GRADE_9600_SPARE_FLOPS) $(FIX_SYNC_FLOPS)" \
+    CHECK_XPROP_FILES="$(call design_files,pim_channel_9600_resetfix)" CHECK_XPROP_PERIOD=0.833
+FIX_9600_FLAT_INPUTS = SIGNOFF_DIR=$(SIGNOFF_DIR) FLAT_DIR=$(FIX_9600_BUILD)/flat \
+    FLAT_MODES="func constraints/pim_channel_9600.func.sdc shift constraints/pim_channel_9600.shift.sdc" \
+    FLAT_TOP_NETLIST=$(SIGNOFF_DIR)/pim_channel_9600_resetfix/layout/final.v \
+    FLAT_PARTITION_NETLIST=$(SIGNOFF_DIR)/pim_bank_pair_9600/layout/final.v \
+    FLAT_TOP_SPEF=$(SIGNOFF_DIR)/pim_channel_9600_resetfix/parasitics/%.spef \
+    FLAT_PARTITION_SPEF=$(SIGNOFF_DIR)/pim_bank_pair_9600/parasitics/%.spef \
+    FLAT_LAYOUTS="$(SIGNOFF_DIR)/pim_bank_pair_9600/layout/final.def=$(GRADE_9600_PAIR)/eco.def \
+        $(SIGNOFF_DIR)/pim_channel_9600_resetfix/layout/final.def=$(FIX_9600_TOP)/final.def"
+
+resetfix-checks:
+	@failed=0; \
+	for check in check-floorplan check-scan check-xprop; do \
+	    echo "== 1.2.1 $$check"; \
+	    $(MAKE) --no-print-directory $$check $(FIX_CHECK_INPUTS) || failed=1; \
+	    echo "== 2.0.1 $$check"; \
+	    $(MAKE) --no-print-directory $$check $(FIX_9600_CHECK_INPUTS) || failed=1; \
+	done; \
+	echo "== 1.2.1 flat-timing"; \
+	$(MAKE) --no-print-directory flat-timing $(FIX_FLAT_INPUTS) || failed=1; \
+	echo "== 2.0.1 flat-timing"; \
+	$(MAKE) --no-print-directory flat-timing $(FIX_9600_FLAT_INPUTS) || failed=1; \
+	exit $$failed
+.PHONY: resetfix-checks
+
+# Hand-off of releases 1.2.1 and 2.0.1: each mended top's set, with its start's partition
+FIX_SIGNOFF_RUNS := $(or $(SIGNOFF_DIR),$(BUILD)/signoff)
+
+# $(call fix_handoff,RELEASE,FIX_BUILD,TOP,PAIR,PAIR_CONFIG,TOP_CONFIG,PAIR_TARGETS)
+define fix_handoff
+$(2)/signoff_levels:
+	@mkdir -p $$@
+
+handoff-$(1): SIGNOFF_DIR := $(2)/signoff_levels
+handoff-$(1): $(7) $(3)/final.gds $$($(3)_LIBS) $(3)/pim_channel.lef | $(2)/signoff_levels
+	@ln -sfn $$(abspath $$(FIX_SIGNOFF_RUNS))/$(5) $(2)/signoff_levels/pim_bank_pair
+	@ln -sfn $$(abspath $$(FIX_SIGNOFF_RUNS))/$(6) $(2)/signoff_levels/pim_channel
+	$$(PYTHON) flow/lib/handoff.py --out $(2)/handoff \
+	    $$(call handoff_level,pim_bank_pair,$(4),$(4)/eco.gds,$(4)/eco.v,$(4)/eco.def,$(4)/eco.spef) \
+	    $$(call handoff_level,pim_channel,$(3),$(3)/final.gds,$(3)/final.v,$(3)/final.def,$(3)/final.spef)
+	$$(MAKE) --no-print-directory handoff-sdc HANDOFF_DIR=$(2)/handoff HANDOFF_WORK=$(2)/handoff_sdc \
+	    HANDOFF_CONFIG_pim_bank_pair=$(5) HANDOFF_CONFIG_pim_channel=$(6) SIGNOFF_DIR=$(2)/signoff_levels
+
+handoff-check-$(1): | $(2)/signoff_levels
+	@ln -sfn $$(abspath $$(FIX_SIGNOFF_RUNS))/$(5) $(2)/signoff_levels/pim_bank_pair
+	@ln -sfn $$(abspath $$(FIX_SIGNOFF_RUNS))/$(6) $(2)/signoff_levels/pim_channel
+	$$(MAKE) --no-print-directory handoff-set-check HANDOFF_DIR=$(2)/handoff HANDOFF_WORK=$(2)/handoff_sdc \
+	    HANDOFF_CONFIG_pim_bank_pair=$(5) HANDOFF_CONFIG_pim_channel=$(6) SIGNOFF_DIR=$(2)/signoff_levels \
+	    HANDOFF_CHECK_DIR=$(2)/handoff_check VIEW_ACCURACY_DIR=$(2)/view_accuracy
+
+.PHONY: handoff-$(1) handoff-check-$(1)
+endef
+$(eval $(call fix_handoff,1.2.1,$(FIX_BUILD),$(FIX_TOP),$(ECO_PAIR),pim_bank_pair_relu,pim_channel_resetfix,eco-pim_bank_pair eco-signoff-views-pim_bank_pair))
+$(eval $(call fix_handoff,2.0.1,$(FIX_9600_BUILD),$(FIX_9600_TOP),$(GRADE_9600_PAIR),pim_bank_pair_9600,pim_channel_9600_resetfix,layouts-9600))
+
+# The mend's planted faults, written against the 1,066 MHz copy and carried onto the 9600 copy
+# by the grade's script, each seen to apply there
+FIX_FAULTS := $(wildcard eco/resetfix/faults/*.patch)
+
+$(FIX_9600_BUILD)/faults/done: $(FIX_9600_SRC)/done grade/faults.py $(FIX_FAULTS)
+	$(PYTHON) grade/faults.py --src $(FIX_9600_SRC) --own eco/resetfix/faults/9600 --out $(@D) $(FIX_FAULTS)
+	@touch $@
+
+resetfix-faults: $(FIX_9600_BUILD)/faults/done
+.PHONY: resetfix-faults
+
+# The survivors' proofs on the mended copies, whose top mutation runs leave the same two survivors
+prove-mutants-resetfix: resetfix-src
+	$(MAKE) --no-print-directory prove-mutants MUTANTS_SRC=$(FIX_SRC) MUTANTS_DESIGN=pim_channel_resetfix \
+	    MUTANTS_BUILD=$(FIX_BUILD)/mutants
+
+prove-mutants-resetfix-9600: resetfix-src
+	$(MAKE) --no-print-directory prove-mutants MUTANTS_SRC=$(FIX_9600_SRC) MUTANTS_DESIGN=pim_channel_9600_resetfix \
+	    MUTANTS_BUILD=$(FIX_9600_BUILD)/mutants
+.PHONY: prove-mutants-resetfix prove-mutants-resetfix-9600
+
+# The README's pictures of the mended tops, with the cells that the ECO added in red, the spare
+# cells in blue and the nets that it routed again in yellow
+# $(call fix_picture,TOP_BUILD,PAIR_DEF,IMAGE)
+define fix_picture
+	$(PYTHON) flow/lib/eco_picture.py --gds $(1)/final.gds --def $(1)/final.def --partition-def $(2) \
+	    --layers $(KIT_DIR)/KLayout/asap7.lyp --used $(1)/reports/added_cells.txt --nets $(1)/reports/changed_nets.txt \
+	    --out doc/images/$(3)
+endef
+
+resetfix-readme-pictures: $(FIX_TOP)/final.gds $(FIX_9600_TOP)/final.gds flow/lib/eco_picture.py
+	$(call fix_picture,$(FIX_TOP),$(ECO_PAIR)/eco.def,pim_channel_resetfix_layout.png)
+	$(call fix_picture,$(FIX_9600_TOP),$(GRADE_9600_PAIR)/eco.def,pim_channel_9600_resetfix_layout.png)
+.PHONY: resetfix-readme-pictures

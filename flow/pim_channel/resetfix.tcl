@@ -114,6 +114,16 @@ foreach name $changed_nets {
     }
 }
 puts "ECO nets rerouted: [llength $changed_nets]"
+
+# Lists for the picture
+set added_file [open [file join $build_dir reports added_cells.txt] w]
+foreach inst $repaired {
+    puts $added_file [$inst getName]
+}
+close $added_file
+set nets_file [open [file join $build_dir reports changed_nets.txt] w]
+puts $nets_file [join $changed_nets "\n"]
+close $nets_file
 global_connect
 
 set changed [dict create]
