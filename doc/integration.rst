@@ -555,3 +555,41 @@ names as 1.2's, so a die of the 9600 grade links it in place of the 1.2
 set. ``make handoff-check RELEASE=2.0`` reads it back with the grade's own
 modes, as ``make handoff-check`` does for 1.x (see *Views*), and compares
 the 2.0 views with flat timing against the same bar (*View accuracy*).
+
+Releases 1.2.1 and 2.0.1
+------------------------
+
+Releases 1.2.1 and 2.0.1 mend two faults of the core reset that every
+earlier release of both grades has (*Interface specification*, sections
+*Core reset*, *Ring reset* and *Register ring*). Release 1.2.1 replaces 1.2
+on a die of the 1,066 MHz grade and 2.0.1 replaces 2.0 on one of the 9600
+grade. Each is a functional ECO on its release's top. The partitions are
+those of 1.1 and 2.0, unchanged, and so are the block's outline, ports,
+pins, pin order, clocks, budgets and scan chains.
+
+- The ring stop sees each reset through a synchronizer that ends in a
+  sampling register, so it sees a fall of ``rst_n`` or ``ring_rst_n`` from
+  the first ``ring_clk`` edge after it, one edge later than before, and the
+  release as before. A request judged in the ring cycle in which ``rst_n``
+  falls is passed to the core and refused 5 ring cycles after the request,
+  where 1.2 and 2.0 refused it at once, or, near an edge, could answer it
+  twice or never. After ``ring_rst_n`` falls, a frame may still leave in the
+  next ring cycle.
+- A fourth ``INSTR_BYTE`` that reaches the instruction buffer in cycle
+  ``X+1`` or ``X+2`` of a core reset is lost, from either port. On 1.2 and
+  2.0 it was stored. Software that writes instructions around a core reset
+  should write ``INSTR_PTR`` and all four bytes again after it.
+- The reset minimums stay as under *Resets* and, for 2.0.1, under *Clocks,
+  budgets and reset*: 40 ns and 48 ``clk`` cycles for ``rst_n`` (49 cycles at
+  0.833 ns), and 4 ``ring_clk`` cycles for ``ring_rst_n``.
+- The ECO places new cells and removes old ones in the top's base layers,
+  so every mask of the top is cut again. The two new synchronizer
+  registers are off the chains, as every synchronizer register is, and no
+  chain changes in length, order or inversion, so the die's scan patterns
+  of 1.2 and 2.0 still apply. The spare cells are all as before.
+
+The timing views of the top are written again from each ECO layout, with
+the partition's views of its release. ``make handoff RELEASE=1.2.1`` and
+``RELEASE=2.0.1`` build the sets, with the same files under the same cell
+names as 1.2's and 2.0's, and ``make handoff-check`` with the same release
+reads each back.

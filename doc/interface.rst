@@ -12,13 +12,19 @@ on the bank write-back ports or on the global data bus.
 This page is what verification works from. Every cycle number here is a
 rising edge of ``clk`` unless it names ``ring_clk``.
 
-It describes release 1.2. Release 1.1 adds the ReLU of the requantizer
+It describes release 1.2.1. Release 1.1 adds the ReLU of the requantizer
 (``SHIFT.RELU``), the read-only register ``FEATURES`` and the partition input
 ``bc_relu``; everything marked *1.1* is absent from releases 1.0 and 1.0.1,
 which behave as this page says with ``RELU`` clear, read ``SHIFT`` bit 7 and
 address 0x0C as zero, and have no ``bc_relu``. Release 1.2 adds
 ``ERR.RING_LOST`` and ``FEATURES`` bit 1; everything marked *1.2* is absent
 from release 1.1, which reads ``ERR`` bit 7 as zero and ``FEATURES`` as 0x01.
+Release 1.2.1 mends how the ring stop sees both resets and which writes a
+core reset cuts. The sentences marked *1.2.1* do not hold for releases 1.0
+to 1.2 and 2.0, whose ring stop reads each reset's asynchronous fall in many
+registers, so that a request judged near the fall can get two responses or
+none, and whose instruction buffer stores a fourth ``INSTR_BYTE`` that
+reaches it in cycle ``X+1`` or ``X+2`` of a core reset.
 
 The 9600 speed grade (release 2.0)
 ----------------------------------
@@ -29,6 +35,8 @@ scan shift clock stay at 10 ns. In the functional mode it behaves exactly
 as release 1.2, cycle for cycle and bit for bit at every port, and
 ``FEATURES`` reads 0x03. Its ports, pins and pin order are those of release
 1.2, and every functional rule on this page applies to it as written.
+Release 2.0.1 is release 2.0 with the mend of 1.2.1, and behaves exactly as
+release 1.2.1.
 
 The core reset minimum is the rule under *Core reset*, 40 ns and 48 ``clk``
 cycles, whichever is longer, which gives 49 cycles at 0.833 ns.
@@ -101,9 +109,10 @@ core logic behind it has a synchronous reset.
 The assertion passes the same pipeline. If ``rst_n`` falls in cycle ``X``,
 every core register takes its reset value at the edge that ends cycle
 ``X+2``, and every ``clk``-domain output is zero from cycle ``X+3`` on. Requests on the
-ports in cycles ``X`` to ``X+2`` are lost. An operand write accepted in
-cycle ``X-1`` is lost, and a full write accepted in cycle ``X-2`` stores
-only its row half 0. The outputs in cycles ``X+1``
+ports in cycles ``X`` to ``X+2`` are lost, and so is a ring write that the
+core performs in cycle ``X+1`` or ``X+2`` (*1.2.1*). An operand write
+accepted in cycle ``X-1`` is lost, and a full write accepted in cycle
+``X-2`` stores only its row half 0. The outputs in cycles ``X+1``
 and ``X+2`` still carry the results of requests made before cycle ``X``
 (a readout requested in cycle ``X-6`` or ``X-5``, for example).
 
@@ -114,12 +123,13 @@ bus are ignored up to and including cycle 3. A request on the port in cycle
 
 ``rst_n`` must stay low for at least 40 ns and for at least 48 ``clk``
 cycles, whichever is longer. The 40 ns are four ``ring_clk`` periods, which
-the ring stop needs to see the core reset and to clear its own half of a
-transfer (see *Register ring*). It drops its request to the core at the
-first ``ring_clk`` edge after ``rst_n`` falls and cancels the transfer at
-the second, and the acknowledge that the reset clears takes two more edges
-through its synchronizer. The core's request synchronizer is held in reset
-all that time, so it never sees a request that the stop has given up. The
+the ring stop needs to give up its half of a transfer (see *Register
+ring*). It sees the core reset from the first or the second ``ring_clk``
+edge after ``rst_n`` falls, and drops its request to the core and cancels
+the transfer at the next edge, so by 30 ns after the fall (*1.2.1*). The
+core's request synchronizer is held in reset until after ``rst_n`` rises,
+so it never sees a request that the stop has given up, and the fourth
+period is margin. The
 48 cycles cover the four register stages of the core's reset path with
 room to spare and keep the minimum of the 1,066 MHz grade. At its 0.938 ns
 clock the minimum is 48 cycles (45 ns). Below 0.834 ns the 40 ns bind: 49
@@ -145,7 +155,10 @@ first that is taken.
 
 A ring reset alone clears the ring stop, abandons a transfer in progress
 without a response, and leaves the core running with its configuration and
-any run in progress.
+any run in progress. The stop is cleared at the second ``ring_clk`` edge
+after ``ring_rst_n`` falls (*1.2.1*), so a frame may still leave in the ring
+cycle after the fall, and a request judged in the ring cycle of the fall
+may still be passed to the core and is then abandoned.
 
 Both resets may be asserted and released in any order. The minimum lengths
 above hold whether they are asserted alone or together.
@@ -1002,12 +1015,18 @@ A request for this stop is refused when the core is in reset as the ring
 stop sees it, or when the stop is still busy with an earlier request. A
 refused request leaves in ring cycle ``r+2`` as a response with
 ``refused`` = 1, its address, and data 0. A request on ``ring_in_*`` in
-ring cycle ``r`` is judged with the state of ring cycle ``r+1``. The ring
-stop sees the core in reset from the moment ``rst_n`` falls (asynchronous
-clear) until the second ``ring_clk`` edge that samples ``rst_n`` high. So
-if ring cycle 0 ends with the first ``ring_clk`` edge that samples
-``rst_n`` high, a request in ring cycle 0 is refused and one in ring cycle
-1 is passed to the core.
+ring cycle ``r`` is judged with the state of ring cycle ``r+1``.
+
+The ring stop sees ``rst_n`` through a synchronizer whose output register
+samples it on ``ring_clk`` edges (*1.2.1*). The stop sees the core in reset
+from the first ``ring_clk`` edge after ``rst_n`` falls until the second
+``ring_clk`` edge that samples ``rst_n`` high. A fall less than a register's
+setup time before an edge may be seen only at the next edge. So a request
+judged in the ring cycle in which ``rst_n`` falls is passed to the core, and
+the reset then cuts its transfer (see below). A request judged in any later
+ring cycle of the reset is refused. If ring cycle 0 ends with the first
+``ring_clk`` edge that samples ``rst_n`` high, a request in ring cycle 0 is
+refused and one in ring cycle 1 is passed to the core.
 
 Otherwise the stop passes the request to the core through a request and
 acknowledge handshake with two-flop synchronizers. The core performs the
@@ -1027,8 +1046,9 @@ is refused.
 
 A core reset during a transfer ends it with a response that is either
 refused, or carries the whole word read before the reset. It is refused
-when the reset reaches the stop before the acknowledge has been seen, and
-the refusal then leaves 5 to 7 ring cycles after the request. As for every
+when the stop sees the reset before it has seen the acknowledge, which is
+always so for a request judged in the ring cycle in which ``rst_n`` falls,
+and the refusal then leaves 5 to 7 ring cycles after the request. As for every
 other response, a forwarded frame that must leave in the same ring cycle
 goes first, and each forwarded frame that leaves within that window moves
 its end one ring cycle later. A ring reset

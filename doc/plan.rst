@@ -1030,3 +1030,37 @@ same scan ports as 1.2: four in each partition and eleven at the top,
 threaded as in *Scan and clock gating*. Their lengths, inversions and order
 change, so *Interface specification* gives the 2.0 chain table, and the
 die's scan patterns must be generated again for 2.0.
+
+Releases 1.2.1 and 2.0.1: the core reset mended
+-----------------------------------------------
+
+Two faults of the top's core reset hold in every release of both grades.
+The ring domain's copies of ``rst_n`` and ``ring_rst_n`` leave their
+synchronizers from registers with asynchronous clear, so they fall at any
+time in a ``ring_clk`` period, and the ring stop reads them as data in
+about thirty registers. Their paths from that net differ by tens of
+picoseconds and each register has its own metastability window, so near an
+edge some see the reset and some don't, and a request can get two responses
+or none. The instruction buffer's entries and the packer have no reset and
+take a fourth ``INSTR_BYTE`` that reaches them in cycle ``X+1`` or ``X+2`` of
+a core reset, which the reset must lose.
+
+We mend both at their cause. Each ring-domain synchronizer ends in a
+register without asynchronous clear that samples the first, so the stop
+sees a fall at one edge, one ``ring_clk`` period later than before, and the
+release as before. The buffer's write enables take the reset stage that is
+low from cycle ``X+1``. The stop then drops its request by 30 ns after the
+fall, within the core reset's 40 ns, so the minimums of 40 ns and 48 cycles
+stay. The partitions don't change.
+
+Both tops are released and laid out, so each grade gets a functional ECO on
+its released top rather than a new run: about sixty cells on free sites
+beside the instruction buffer and the synchronizers, and the nets whose pins
+change routed again, with every other cell and wire held. A fix in metal
+alone would need a hand mapping of the patch onto the spare gates, as 1.2's
+did, for 32 clock gate enables, and the spare groups stay for a later fix.
+The scan chains stay as they are, since the new registers are synchronizer
+registers and stay off them. Zero-delay simulation can't show the first
+fault, so a simulation in which each register samples the reset at its own
+offset shows it on 1.2 and its absence on the mended copies, and the bench
+gains a test of the fourth byte in cycles ``X`` to ``X+2``.
