@@ -210,6 +210,18 @@ record 25.
 Continuous integration
 ----------------------
 
-``make ci`` runs ``resetfix-src``, the bench and coverage of both mended
-configurations and ``reset-skew`` beside the other steps, and the reset skew
-test's own tests with the project's tests.
+``make ci`` runs ``resetfix-src``, ``reset-skew`` and the bench, coverage
+and mutants of both mended configurations beside the other steps, and the
+reset skew test's own tests (``tests/test_reset_skew.py``) with the
+project's tests. The mutants of the 1.2 and 2.0 tops, whose RTL and bench
+are frozen, run in ``make signoff`` alone.
+
+Mutants
+-------
+
+The mutation runs of both mended tops leave the two survivors of every
+earlier release (``u_sequencer.drain_count[1]`` inverted, and
+``core_rst_n`` stuck at 1 in the ring stop's request logic). ``make
+prove-mutants-resetfix`` and ``make prove-mutants-resetfix-9600`` run their
+proofs on the mended copies, with the ring path cut to the new
+synchronizers.
