@@ -66,6 +66,20 @@ pim_channel-relu,setup_slack_ns,0.101138
 pim_channel-relu,synth_cells,4991
 pim_channel-relu,timed_endpoints,20018
 pim_channel-relu,wire_length_um,442998
+pim_channel-resetfix,bench_columns_per_cycle,1
+pim_channel-resetfix,cell_area_um2,2057.63
+pim_channel-resetfix,core_area_um2,104641
+pim_channel-resetfix,die_area_um2,106590
+pim_channel-resetfix,excepted_endpoints,768
+pim_channel-resetfix,exceptions,14
+pim_channel-resetfix,hold_slack_ns,0.010438
+pim_channel-resetfix,max_delays_ns,0.938
+pim_channel-resetfix,period_ns,0.938
+pim_channel-resetfix,power_mw,262.108
+pim_channel-resetfix,setup_slack_ns,0.022346
+pim_channel-resetfix,synth_cells,5091
+pim_channel-resetfix,timed_endpoints,20018
+pim_channel-resetfix,wire_length_um,446080
 pim_channel-ringlost,bench_columns_per_cycle,1
 pim_channel-ringlost,cell_area_um2,2056.7
 pim_channel-ringlost,core_area_um2,104641
@@ -94,3 +108,17 @@ pim_channel_9600,setup_slack_ns,0.018911
 pim_channel_9600,synth_cells,5035
 pim_channel_9600,timed_endpoints,20022
 pim_channel_9600,wire_length_um,443465
+pim_channel_9600-resetfix,bench_columns_per_cycle,1
+pim_channel_9600-resetfix,cell_area_um2,2154.57
+pim_channel_9600-resetfix,core_area_um2,104641
+pim_channel_9600-resetfix,die_area_um2,106590
+pim_channel_9600-resetfix,excepted_endpoints,768
+pim_channel_9600-resetfix,exceptions,14
+pim_channel_9600-resetfix,hold_slack_ns,0.002778
+pim_channel_9600-resetfix,max_delays_ns,0.833
+pim_channel_9600-resetfix,period_ns,0.833
+pim_channel_9600-resetfix,power_mw,297.309
+pim_channel_9600-resetfix,setup_slack_ns,0.017084
+pim_channel_9600-resetfix,synth_cells,5009
+pim_channel_9600-resetfix,timed_endpoints,20018
+pim_channel_9600-resetfix,wire_length_um,443958
