@@ -105,7 +105,7 @@ $(eval $(call fix_layout,$(FIX_TOP),$(LOST_TOP),$(ECO_PAIR)/pim_bank_pair.lef,$(
 $(eval $(call fix_layout,$(FIX_9600_TOP),$(GRADE_9600_TOP),$(GRADE_9600_PAIR)/pim_bank_pair.lef,$(GRADE_9600_PAIR)/views/pim_bank_pair_slow.lib,9600,constraints/pim_channel_9600.func.sdc constraints/pim_channel_9600.views.sdc,$(GRADE_9600_PAIR)/eco.gds))
 
 resetfix-pim_channel: $(FIX_TOP)/final.gds
-resetfix-pim_channel_9600: $(FIX_9600_TOP)/final.gds
+resetfix-pim_channel_9600: $(FIX_9600_TOP)/final.gds $(FIX_9600_BUILD)/faults/done
 .PHONY: resetfix-pim_channel resetfix-pim_channel_9600
 
 # Sign-off extraction, timing views and abstract of each mended top, as for its start; the
