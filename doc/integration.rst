@@ -584,9 +584,10 @@ pins, pin order, clocks, budgets and scan chains.
   0.833 ns), and 4 ``ring_clk`` cycles for ``ring_rst_n``.
 - The ECO places new cells and removes old ones in the top's base layers,
   so every mask of the top is cut again. The two new synchronizer
-  registers are off the chains, as every synchronizer register is, and no
-  chain changes in length, order or inversion, so the die's scan patterns
-  of 1.2 and 2.0 still apply. The spare cells are all as before.
+  registers are off the chains, as every synchronizer register is, and the
+  ECO rewires no scan input. The scan check reads every chain with the
+  length, inversion and clock that it has on 1.2 and 2.0, so the die's scan
+  patterns of 1.2 and 2.0 still apply. The spare cells are all as before.
 
 The timing views of the top are written again from each ECO layout, with
 the partition's views of its release. ``make handoff RELEASE=1.2.1`` and

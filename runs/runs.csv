@@ -53,3 +53,4 @@ run,level,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc_count,cell_area_u
 23-signoff-9600-input-buffers,pim_channel,sign-off,18.9,0,3.0,0,0,2154,"release 2.0 hand-off at f9bae25 failed the views against flat timing on the partition's bank read inputs (-18.1 ps against the 15 ps bar), their input buffers up to 93 um from the pins; moved back to the pins (96d231c): views -7.7 to -3.8 ps, partition +78.1 ps setup, top +18.9 ps and +3.0 ps hold, flat +11.4 ps and +4.3 ps; hand-off read back; make signoff THREADS=8 from a fresh clone of 96d231c brought forward to 9d77c35 PASS for all seven configurations and every own check in 8,470 s, then signoff run --release PASS for both 2.0 configurations; CI 1,543 s"
 24-handoff-9600-clean,pim_channel,hand-off,18.9,0,3.0,0,0,2154,"release 2.0 hand-off from the clean clone of record 23 brought forward to 514e8aa: make handoff RELEASE=2.0 THREADS=8 wrote 32 files in 206 s, make handoff-check RELEASE=2.0 THREADS=8 passed all 76 read-back items, the five spoiled copies and the views against flat timing (-7.7 to -3.8 ps partition, -4.6 to -0.7 ps top) in 241 s; layouts those of record 23, final DEFs equal to the working build's"
 25-resetfix-eco,pim_channel,sign-off,22.3,0,10.4,0,0,2058,"releases 1.2.1 and 2.0.1, the core reset mended, as functional ECOs on the 1.2 and 2.0 tops in the working build: the first patch (8,192 uniform patterns) missed 31 of 32 gated enables and failed equivalence on 394 registers and a port buffer; biased patterns found all; replacing the synchronizer registers in place left the ring stop untouched: 46 endpoints, 63/61 cells added and 54 removed, 194/184 nets rerouted, no start cell moved or resized, 0 router and antenna violations; sign-off setup and hold 1.2.1 +22.3/+10.4 ps, 2.0.1 +17.1/+2.8 ps; power 262.1 and 297.3 mW; figures recorded"
+26-signoff-resetfix,pim_channel,sign-off,17.1,0,2.8,0,0,2155,"make signoff THREADS=8 from a fresh clone of 60b27e9 brought forward to 822eeb2: every layout rebuilt byte for byte, eight of nine configurations SIGNOFF PASS and every own check passed in 3 h 58 min; pim_channel_9600-resetfix failed faults for want of the carried fault patches, fixed in 7be17ce, and its whole run again in the same clone gave SIGNOFF PASS; flat 1.2.1 +17.7/+5.0 ps, 2.0.1 +7.3/+2.4 ps; 1.2.1 hand-off built and read back; CI 1,712 s beside it"
