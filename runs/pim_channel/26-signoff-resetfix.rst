@@ -32,9 +32,9 @@ Sign-off
     SIGNOFF PASS pim_channel-resetfix: 32 passed; not applicable: antenna, rebuilt
     SIGNOFF FAIL pim_channel_9600-resetfix (not signed off): 31 passed; failed: faults; not applicable: antenna, rebuilt
 
-The clone lay where the sign-off command found no ``../shared/lock`` when
-the two 1.0 runs started, so their ``lock`` check had nothing to compare.
-The lock was put in place during the second run, every later run passed
+The clone lay where the sign-off command found no locked limits to compare
+with when the two 1.0 runs started, so their ``lock`` check had nothing to
+compare. They were put in place during the second run, every later run passed
 ``lock``, and ``signoff run --only lock`` of both 1.0 configurations then
 passed in the same clone.
 
